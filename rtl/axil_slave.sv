@@ -35,6 +35,17 @@ module axil_slave (
   input  logic [31:0] answer_data
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] RESP_OKAY   = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
@@ -155,6 +166,6 @@ module axil_slave (
 
   // The register block drops its acknowledge one clk cycle after the request falls, so an axi edge
   // never finds an old acknowledge with the request low, and a new request cannot take a stale answer.
-  acknowledge_follows: assert property (@(posedge axi_clk) disable iff (axi_reset_n !== 1'b1) request || !acknowledge);
+  acknowledge_follows: assert property (@(posedge axi_clk) disable iff (!reset_seen || axi_reset_n !== 1'b1) request || !acknowledge);
 
 endmodule

@@ -20,6 +20,17 @@ module control_registers (
   input  logic        event_error
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [31:0] BLOCK_ID = 32'h44534547;
 
   localparam logic [9:0] ADDRESS_ID    = 10'h000;
@@ -96,7 +107,7 @@ module control_registers (
 
     assign counter[c] = {upper, lower};
 
-    full_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lower_full == (lower == 16'hFFFF));
+    full_flag: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) lower_full == (lower == 16'hFFFF));
   end
 
   // read answer

@@ -17,6 +17,17 @@ module crc_combine (
   output logic        done_zero
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic        first_valid;
   logic [3:0]  first_slot;
   logic        first_last;
@@ -96,7 +107,7 @@ module crc_combine (
   end
 
   // a slot is cleared only while no product of it is in flight
-  clear_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  clear_apart: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !clear_valid || !((in_valid && (in_slot == clear_slot)) || (first_valid && (first_slot == clear_slot)) || (second_valid && (second_slot == clear_slot))));
 
 endmodule

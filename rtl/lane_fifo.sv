@@ -13,6 +13,17 @@ module lane_fifo #(
   output logic             credit
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
@@ -83,8 +94,8 @@ module lane_fifo #(
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || (count < COUNT_WIDTH'(DEPTH)) || pop);
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || (count != '0));
-  head_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (count == '0) ? (head_bank == 8'd0) : (head_bank == (8'd1 << head_word[2:0])));
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !push || (count < COUNT_WIDTH'(DEPTH)) || pop);
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !pop || (count != '0));
+  head_request: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (count == '0) ? (head_bank == 8'd0) : (head_bank == (8'd1 << head_word[2:0])));
 
 endmodule

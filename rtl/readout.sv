@@ -27,6 +27,17 @@ module readout (
   output logic [4:0]   ro_bytes
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int READ_CREDITS = 4;
 
   // parameters of the block being started
@@ -175,7 +186,7 @@ module readout (
 
     assign response_pop[b] = beat_form && ((beat_bank == 3'(b)) || (beat_second && (beat_partner == 3'(b))));
 
-    read_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 3'(READ_CREDITS));
+    read_credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credits <= 3'(READ_CREDITS));
   end
 
   sync_fifo #(

@@ -14,6 +14,17 @@ module report_queue #(
   output logic             credit
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [WIDTH-1:0] entry [2];
   logic [1:0]       entry_clk;
   logic             read_pointer;
@@ -66,8 +77,8 @@ module report_queue #(
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || pop || (count != 2'd2));
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
-  head_flags: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (head_valid == (count != 2'd0)) && (!head_valid || (head_words == head_report[WORDS_BIT])));
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !push || pop || (count != 2'd2));
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !pop || head_valid);
+  head_flags: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (head_valid == (count != 2'd0)) && (!head_valid || (head_words == head_report[WORDS_BIT])));
 
 endmodule

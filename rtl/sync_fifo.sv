@@ -13,6 +13,17 @@ module sync_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
   logic [WIDTH-1:0]         entry [DEPTH];
@@ -60,7 +71,7 @@ module sync_fifo #(
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || pop || (count < ($clog2(DEPTH+1))'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || out_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !push || pop || (count < ($clog2(DEPTH+1))'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !pop || out_valid);
 
 endmodule

@@ -72,6 +72,17 @@ module tb_tracker (
   output logic         event_error
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] OP_CLEAR   = 2'd0;
   localparam logic [1:0] OP_VALID   = 2'd1;
   localparam logic [1:0] OP_DISCARD = 2'd2;
@@ -541,7 +552,7 @@ module tb_tracker (
       end
     end
 
-    pending_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(last_grant[l] && !consume && (pending_last == 4'd15)));
+    pending_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(last_grant[l] && !consume && (pending_last == 4'd15)));
   end
 
   round_robin_arbiter #(
@@ -938,7 +949,7 @@ module tb_tracker (
   end
 
   // checks
-  one_flush: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !flush_valid || !$past(flush_busy));
-  completion_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !completion_push || (unused_completion_count != 5'd16));
+  one_flush: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !flush_valid || !$past(flush_busy));
+  completion_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !completion_push || (unused_completion_count != 5'd16));
 
 endmodule

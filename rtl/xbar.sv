@@ -26,6 +26,17 @@ module xbar (
   output logic [7:0]   last_grant
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int WORD_WIDTH = 90;
   localparam int BANK_CREDITS = 4;
   localparam logic [1:0] KIND_FLUSH = 2'd3;
@@ -176,8 +187,8 @@ module xbar (
       end
     end
 
-    credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 3'(BANK_CREDITS));
-    grant_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !bank_grant[b] || (credits != 3'd0));
+    credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credits <= 3'(BANK_CREDITS));
+    grant_with_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !bank_grant[b] || (credits != 3'd0));
   end
 
 endmodule
