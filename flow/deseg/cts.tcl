@@ -1,0 +1,99 @@
+source $env(FLOW_DIR)/common/corners.tcl
+source $env(FLOW_DIR)/common/checks.tcl
+source $env(FLOW_DIR)/common/reports.tcl
+read_db $env(PLACE_DB)
+read_constraints $env(SDC_FILE)
+source $env(SETRC_TCL)
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# clock gates
+# as in the partition, the wrapper's drive-1 gate would set much of the
+# tree's latency, so each gate drives 4 in SLVT
+set gate_cell [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_cell
+    incr gates
+  }
+}
+puts "clock gates sized: $gates"
+
+# clock trees of clk and axi_clk
+# The partitions stay on the clk tree as sinks. Their models give the
+# latency inside them, which the tree allows for, so that their registers
+# are clocked with the top's.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+report_cts -out_file $env(STAGE_DIR)/cts.rpt
+detailed_placement
+global_connect
+
+# constraints again, with the port budgets on the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# axi_clk in step with clk
+# The two clocks meet at the AXI boundary and reach their ports in phase,
+# but the clk tree waits for the partitions' own trees and ends far later
+# than the small axi_clk tree. A chain of tree buffers behind the axi_clk
+# port makes up the difference at the slow corner; being of the same cells,
+# it follows the clk tree at the fast corner too.
+set target [mean_clock_arrival clk SS]
+set chain_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set port_net [[$block findBTerm axi_clk] getNet]
+set root [[lindex [$port_net getITerms] 0] getInst]
+set arrival [mean_clock_arrival axi_clk SS]
+set step 0
+set stages 0
+while {$target - $arrival > $step / 2} {
+  if {$stages == 60} {
+    error "axi_clk is still [expr {$target - $arrival}] ps early after $stages buffers"
+  }
+  set buffer [odb::dbInst_create $block $chain_cell axi_clk_delay_$stages]
+  set net [odb::dbNet_create $block axi_clk_delay_${stages}_out]
+  $net setSigType CLOCK
+  foreach term [$port_net getITerms] {
+    $term disconnect
+    $term connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$root getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set before $arrival
+  set arrival [mean_clock_arrival axi_clk SS]
+  set step [expr {$arrival - $before}]
+  incr stages
+}
+puts [format "axi_clk delayed by %d buffers: mean arrival %.1f ps against %.1f ps of clk" $stages $arrival $target]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+report_stage tree
+report_clock_skew -setup
+report_clock_skew -hold
+
+# repair at both corners
+repair_timing -setup
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
+detailed_placement
+global_connect
+
+# checks
+check_legal
+check_supplies
+check_constraints func
+report_clock_skew -setup
+report_clock_skew -hold
+report_stage cts
+write_db $env(STAGE_DIR)/cts.odb

@@ -1,0 +1,77 @@
+source $env(FLOW_DIR)/common/corners.tcl
+source $env(FLOW_DIR)/common/checks.tcl
+source $env(FLOW_DIR)/common/reports.tcl
+read_db $env(CTS_DB)
+set ::clock_tree_built 1
+read_constraints $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $env(SETRC_TCL)
+set_wire_rc -clock -layer M5
+set stage $env(STAGE_DIR)
+
+# global route
+# M7 is the top's only layer over the partitions; it stops with an error on
+# any overflow that its rounds cannot remove
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $stage/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage groute
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 4
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+check_legal
+report_stage groute_repaired
+
+# antennas
+# the kit states no antenna rules, so the check is kept to see that it
+# stays so, and a violation stops the run
+set antennas [check_antennas]
+if {$antennas} {
+  error "$antennas antenna violations on the global routes"
+}
+
+# detailed route
+detailed_route -output_drc $stage/route_drc.rpt
+set rules $env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $stage/route.spef
+read_spef $stage/route.spef
+report_stage detailed
+
+# repair on the extracted wires
+# Hold at the AXI inputs, which see the 80 ps port skew of axi_clk, moves by
+# up to 25 ps from the global to the detailed routes, so hold and setup are
+# repaired on the extracted wires with a margin and the changed nets are
+# routed again, for at most three rounds. Each round is timed on the written
+# parasitics, which read up to 25 ps worse at those inputs than the
+# extractor's own figures in the same session.
+for {set round 1} {$round <= 3} {incr round} {
+  set setup [corner_slack SS max]
+  set hold [corner_slack FF min]
+  puts "extracted round $round: setup $setup ps at SS, hold $hold ps at FF"
+  if {$setup >= 0 && $hold >= 0} break
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup
+  }
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $stage/route_drc.rpt
+  extract_parasitics -ext_model_file $rules
+  write_spef $stage/route.spef
+  read_spef $stage/route.spef
+}
+write_db $stage/route.odb
+report_stage routed
