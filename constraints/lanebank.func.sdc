@@ -25,9 +25,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # decoder stream, wired straight from the top's west-edge ports on M6
+# The top delays every decoder input by at least 50 ps on its way here, with
+# hold cells on the short western wires, so that no hold padding in the
+# partition takes setup time from the long wires of the eastern lanes.
 set decoder_inputs [get_ports {dec_valid dec_data[*] dec_tb[*] dec_index[*] dec_last}]
 set_input_delay {*}$outside -max 810 $decoder_inputs
-set_input_delay {*}$outside -min 0 $decoder_inputs
+set_input_delay {*}$outside -min 50 $decoder_inputs
 set_output_delay {*}$outside -max 810 [get_ports dec_ready]
 set_output_delay {*}$outside -min 0 [get_ports dec_ready]
 

@@ -34,6 +34,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set functional_inputs [get_ports {rst_n lane_en dec_valid dec_data[*] dec_tb[*] dec_index[*] dec_last lw_credit rep_credit bw_valid bw_row[*] bw_data[*] bw_kind[*] bw_split[*] bw_slot[*] rd_valid rd_row[*] prm_valid prm_op[*] prm_slot[*] prm_base[*] prm_count[*] prm_payload[*] prm_size[*] prm_crc16 prm_length[*]}]
 set_input_delay {*}$outside -max 5000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
+
+# the top's decoder wires and hold cells give at least 50 ps in every mode,
+# as in the functional constraints
+set decoder_inputs [get_ports {dec_valid dec_data[*] dec_tb[*] dec_index[*] dec_last}]
+set_input_delay {*}$outside -min 50 $decoder_inputs
 set functional_outputs [get_ports {dec_ready lw_valid lw_addr[*] lw_data[*] lw_kind[*] lw_split[*] lw_slot[*] lw_last rep_valid rep_slot[*] rep_index[*] rep_words rep_discard rep_index_error rep_length_error rep_cb_ok rep_residue[*] rep_power[*] bw_credit fack_valid fack_slot[*] rdd_valid rdd_data[*]}]
 set_output_delay {*}$outside -max 5000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

@@ -23,8 +23,16 @@ sdc = ["constraints/lanebank.shift.sdc"]
 [[timing.port]]
 name = "dec_*"
 modes = ["func"]
-input_ns = [0.0, 0.81]
+input_ns = [0.05, 0.81]
 output_ns = [0.0, 0.81]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.05, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
