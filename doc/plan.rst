@@ -786,6 +786,15 @@ partition clock pins, with each partition's insertion delay taken from its
 timing model. The ``axi_clk`` tree feeds only ``axil_regs`` and starts from the
 pin beside ``clk``. Both trees are timed with propagated clocks.
 
+Because the ``clk`` tree waits for the partitions' own trees, its top-level
+registers are clocked about 350 ps after the port at SS, while the 90
+``axi_clk`` registers need only a two-level tree of about 120 ps. The two
+clocks must reach their registers together, since paths between them are
+single-cycle paths, so a chain of the tree's buffers is inserted behind the
+``axi_clk`` port until the mean arrival of its registers is within half a
+buffer delay of that of the ``clk`` registers. The chain is of the same SLVT
+buffers as the trees, so the two clocks stay matched at FF.
+
 Scan
 ----
 
@@ -1026,6 +1035,27 @@ which gives 52.4%. The width is two macro widths plus the central channel,
 synthesis figure replaces the cell estimate, and the outline is fixed at RTL
 freeze.
 
+At RTL freeze the partition synthesizes to 2,200.4 µm² of cells, so with the
+SRAMs it needs (2,200.4 + 2,809.0) / 0.53 = 9,451.6 µm² of core. In the plan's
+shape of 75 by 135 µm that is sqrt(9,451.6 / 1.8) = 72.46 µm wide, rounded up
+to 1,342 sites of 54 nm (72.468 µm), and 9,451.6 / 72.468 = 130.43 µm tall,
+rounded up to 484 rows of 270 nm (130.680 µm). The frozen outline is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 72.468 x 130.680 µm (1,342 sites by 484 rows), 9,470.1 µm²
+   * - die
+     - 74.628 x 132.840 µm, with a 1.08 µm margin on each side
+   * - starting utilization
+     - 52.9%
+
+The floorplan script sets these figures and no longer derives them from the
+netlist, so later netlists, the kit update's included, keep the outline.
+
 Outside the stacks and halos (2 x 18.72 x 86 = 3,220 µm²), 6,905 µm² remain for
 cells, so the cells fill about 36% of the placeable area.
 
@@ -1217,6 +1247,16 @@ top routes these wires on M6, so the inputs arrive at 650 + 160 = 810 ps, and
 decoder stream lands on registers next to its pins at the west end of the pin
 edge. A first budget that took the M4 figure (860 ps) left the partition 110
 ps, which the clock tree's insertion delay under 5% OCV did not fit (run r05).
+
+The hold side of the decoder inputs is split the other way. The input
+registers inside the partition are clocked up to about 40 ps after the
+partition's mean clock arrival at FF, so with a minimum input delay of 0 the
+partition padded each input with hold cells that cost about 100 ps at SS, and
+the eastern lanes' decoder inputs then missed setup by up to 31 ps at the top
+(run r10). The partition's minimum input delay on the decoder inputs is
+therefore 50 ps, and the top guarantees it: the long wires of the eastern
+lanes give it unaided, and the top's hold repair pads the short western ones,
+which have setup time to spare.
 
 Every other port is registered at the top as well as in the partition, so the
 cycle is split between the top's register-to-pin wire and the partition's

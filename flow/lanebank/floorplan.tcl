@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # outline
-# starting utilization is the synthesized area, macros included, over the
-# core, and the core keeps the plan's shape of 75 by 135 um
+# Fixed at RTL freeze: the synthesized area, macros included, at 53% gives
+# 1,342 sites by 484 rows in the plan's shape of 75 by 135 um. The area is
+# still summed, for the utilization that the run reports.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,13 +23,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
-set aspect [expr {135.0 / 75.0}]
 set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_target / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
+set core_width [expr {1342 * $site_width}]
+set core_height [expr {484 * $row_height}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
