@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -14,11 +15,13 @@ parser.add_argument("--black-box", nargs="*", default=[])
 arguments = parser.parse_args()
 
 # the platform's layer map and reader settings, with the LEF files by full
-# path, since the technology file names them relative to the DEF's folder
+# path, since the reader takes a relative one from the DEF's folder and
+# draws a macro that it cannot find as an empty cell, whose flipped
+# placements then land in the wrong place
 technology = db.Technology()
 technology.load(arguments.technology)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = arguments.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
@@ -31,6 +34,19 @@ if top is None:
 placed = {layout.cell(index).name for index in top.each_child_cell()}
 vias = {name for name in placed if name.startswith("VIA")}
 masters = placed - vias
+
+# every placed master is a macro of the LEF files, since the reader draws
+# one that it cannot find as an empty cell with only a warning
+abstracts = set()
+for path in arguments.lef:
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                abstracts.add(words[1])
+unread = sorted(masters - abstracts)
+if unread:
+    sys.exit("no LEF abstract for " + ", ".join(unread))
 
 # layouts of the kit's cells and of hardened blocks; a cell that comes in
 # several files, such as a kit cell inside a block's GDS, is taken from the
@@ -64,5 +80,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(arguments.output)
+# no write time in the header, so that the same inputs give the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(arguments.output, save_options)
 print(f"{arguments.output}: {len(masters)} cells, {len(vias)} vias, black boxes {' '.join(arguments.black_box) or 'none'}")
