@@ -74,10 +74,9 @@ endef
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: all lint ci ci-flow model FORCE check-floorplan check-floorplan-selftest kit-eco
+.PHONY: all lint ci ci-flow model FORCE check-floorplan check-floorplan-selftest kit-eco check-bumps signoff
 
-all: place-lanebank finish-lanebank views-lanebank image-lanebank check-floorplan equiv-lanebank \
-  $(if $(wildcard flow/deseg/place.tcl),place-deseg)
+all: $(foreach level,$(LEVELS),finish-$(level) views-$(level) image-$(level)) check-floorplan equiv-lanebank check-bumps
 
 # continuous integration: the README's test command
 ci: lint latency latency-selftest xprop xprop-selftest ci-signoff ci-flow check-floorplan-selftest ci-early
@@ -138,7 +137,7 @@ $(B)/%/synth/netlist.v: $(B)/%/synth/inputs.sha
 # floorplan, power grid and scan flip-flops
 $(B)/%/floorplan/inputs.sha: $(B)/%/synth/netlist.v FORCE
 	$(call stamp,$< $(call stage_scripts,$*,floorplan) constraints/$*.func.sdc $(SETRC_TCL) $(DONT_USE_FILE) \
-	  $(call block_lefs,$*),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS))
+	  $(call block_lefs,$*) $(call block_libs,$*,SS),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS))
 
 $(B)/%/floorplan/floorplan.odb: $(B)/%/floorplan/inputs.sha
 	@echo "floorplan of $*"
@@ -149,7 +148,7 @@ $(B)/%/floorplan/floorplan.odb: $(B)/%/floorplan/inputs.sha
 # scan chains, global placement and placed timing
 $(B)/%/place/inputs.sha: $(B)/%/floorplan/floorplan.odb FORCE
 	$(call stamp,$< $(call stage_scripts,$*,place) constraints/$*.func.sdc $(SETRC_TCL) $(DONT_USE_FILE) \
-	  $(call block_lefs,$*),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS))
+	  $(call block_lefs,$*) $(call block_libs,$*,SS),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS))
 
 $(B)/%/place/place.odb: $(B)/%/place/inputs.sha
 	@echo "placement of $*"
@@ -160,7 +159,7 @@ $(B)/%/place/place.odb: $(B)/%/place/inputs.sha
 define timing_rules
 $(B)/%/place/timing.$(1).sha: $(B)/%/place/place.odb FORCE
 	$$(call stamp,$$< flow/common/timing.tcl flow/common/load.tcl flow/common/checks.tcl \
-	  constraints/$$*.$(1).sdc $(SETRC_TCL) $(DONT_USE_FILE),$(TECH_LEF) $(CELL_LEFS) $$(call lib_files,$$*,SS))
+	  constraints/$$*.$(1).sdc $(SETRC_TCL) $(DONT_USE_FILE) $$(call block_libs,$$*,SS),$(TECH_LEF) $(CELL_LEFS) $$(call lib_files,$$*,SS))
 
 $(B)/%/place/timing.$(1).txt: $(B)/%/place/timing.$(1).sha
 	@echo "placed timing of $$* in $(1)"
@@ -174,7 +173,7 @@ $(foreach mode,$(MODES),$(eval $(call timing_rules,$(mode))))
 # clock tree and its repair at both corners
 $(B)/%/cts/inputs.sha: $(B)/%/place/place.odb FORCE
 	$(call stamp,$< $(call stage_scripts,$*,cts) $(ROUTE_COMMON) constraints/$*.func.sdc $(SETRC_TCL) $(DONT_USE_FILE) \
-	  $(call block_lefs,$*),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS) $(call lib_files,$*,FF))
+	  $(call block_lefs,$*) $(call block_libs,$*,SS) $(call block_libs,$*,FF),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS) $(call lib_files,$*,FF))
 
 $(B)/%/cts/cts.odb: $(B)/%/cts/inputs.sha
 	@echo "clock tree of $*"
@@ -186,7 +185,7 @@ $(B)/%/cts/cts.odb: $(B)/%/cts/inputs.sha
 # global route, repair on its wires, detailed route
 $(B)/%/route/inputs.sha: $(B)/%/cts/cts.odb FORCE
 	$(call stamp,$< $(call stage_scripts,$*,route) $(ROUTE_COMMON) constraints/$*.func.sdc $(SETRC_TCL) $(DONT_USE_FILE) \
-	  $(call block_lefs,$*),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS) $(call lib_files,$*,FF))
+	  $(call block_lefs,$*) $(call block_libs,$*,SS) $(call block_libs,$*,FF),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS) $(call lib_files,$*,FF))
 
 $(B)/%/route/route.odb: $(B)/%/route/inputs.sha
 	@echo "routing of $*"
@@ -199,7 +198,7 @@ $(B)/%/route/route.odb: $(B)/%/route/inputs.sha
 # the parasitics of each corner
 $(B)/%/final/inputs.sha: $(B)/%/route/route.odb FORCE
 	$(call stamp,$< $(call stage_scripts,$*,finish) $(ROUTE_COMMON) constraints/$*.func.sdc $(SETRC_TCL) $(DONT_USE_FILE) \
-	  $(call block_lefs,$*),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS) $(call lib_files,$*,FF) \
+	  $(call block_lefs,$*) $(call block_libs,$*,SS) $(call block_libs,$*,FF),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS) $(call lib_files,$*,FF) \
 	  $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(B)/%/final/final.def: $(B)/%/final/inputs.sha
@@ -237,7 +236,7 @@ $(B)/%/views/views.sdc: constraints/%.func.sdc
 $(B)/%/views/inputs.sha: $(B)/%/final/final.def $(B)/%/views/views.sdc FORCE
 	$(call stamp,$(B)/$*/final/final.odb $(foreach corner,$(CORNERS),$(B)/$*/final/$*_$(corner).spef) \
 	  $(B)/$*/views/views.sdc flow/common/views.tcl flow/common/load.tcl flow/common/checks.tcl \
-	  $(SETRC_TCL),$(TECH_LEF) $(CELL_LEFS) $(foreach corner,$(CORNERS),$(call lib_files,$*,$(corner))))
+	  $(SETRC_TCL) $(foreach corner,$(CORNERS),$(call block_libs,$*,$(corner))),$(TECH_LEF) $(CELL_LEFS) $(foreach corner,$(CORNERS),$(call lib_files,$*,$(corner))))
 
 define views_rules
 $(B)/$(1)/views/$(1)_%.lib: $(B)/$(1)/views/inputs.sha
@@ -267,7 +266,7 @@ $(B)/%_routed.png: $$(dir $$@)final/final.def flow/common/image.tcl
 # equivalence of the placed netlist, scan chains included, with the RTL
 $(B)/%/equiv/inputs.sha: $(B)/%/place/place.odb $(B)/%/synth/netlist.v FORCE
 	$(call stamp,$(B)/$*/place/place.odb $(B)/$*/synth/netlist.v $(call rtl_files,$*) \
-	  flow/common/equiv_netlist.tcl tools/tools.mk,$(call lib_files,$*,SS))
+	  flow/common/equiv_netlist.tcl tools/tools.mk $(call block_libs,$*,SS),$(call lib_files,$*,SS))
 
 $(B)/%/equiv/report.json: $(B)/%/equiv/inputs.sha
 	@echo "equivalence of $*"
@@ -281,6 +280,17 @@ $(B)/%/equiv/report.json: $(B)/%/equiv/inputs.sha
 	@$(call equiv_job,$*,$(call lib_files,$*,SS),$(@D)/job.yaml)
 	@cd $(realpath $(@D)) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; rm -f report.json; exit 1; }
 	@grep -h Verdict $(@D)/run.log
+
+# bump feed points of the top, read from its M9 straps; the sign-off
+# configuration includes the committed copy, which must match
+$(B)/deseg/bumps/bumps.toml: $(B)/deseg/place/place.odb flow/deseg/bumps.tcl
+	@mkdir -p $(@D)
+	@PLACE_DB=$< BUMPS_FILE=$@ CELL_LEFS='$(CELL_LEFS) $(call block_lefs,deseg)' LIB_FILES='$(call lib_files,deseg,SS)' \
+	  $(PNR) -log $(@D)/bumps.log flow/deseg/bumps.tcl > /dev/null || { tail -20 $(@D)/bumps.log; exit 1; }
+
+check-bumps: $(B)/deseg/bumps/bumps.toml
+	@cmp -s $< signoff/deseg.bumps.toml || { echo "signoff/deseg.bumps.toml differs from the layout's bumps in $<"; exit 1; }
+	@echo "bump feed points match the layout"
 
 # floorplan and scan targets of the placed partition
 check-floorplan: $(B)/lanebank/place/place.odb
@@ -315,7 +325,7 @@ latency-selftest: $$(latency_files)
 
 # sign-off groups that need only the sources, at both levels
 .PHONY: ci-signoff ci-early
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci-signoff:
 	signoff run signoff/lanebank.toml --only $(CI_CHECKS) --out $(B)/signoff-ci/lanebank
@@ -329,3 +339,16 @@ ci-early: $(B)/lanebank/place/place.odb $(B)/deseg/synth/netlist.v views-laneban
 
 # the project's own sign-off scripts
 include flow/checks/checks.mk
+
+# every level to GDS, the sign-off command on each level, the partition
+# first, and the project's own checks. It runs outside CI, goes on past a
+# failing part, and passes only with SIGNOFF PASS at every level.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory all || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(B)/signoff/$$level | tee $(B)/signoff-$$level.log; \
+	  tail -1 $(B)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k checks checks-selftest || status=1; \
+	exit $$status

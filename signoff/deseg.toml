@@ -1,4 +1,4 @@
-include = "signoff/deseg.limits.toml"
+include = ["signoff/deseg.limits.toml", "signoff/deseg.bumps.toml"]
 design = "designs/deseg.json"
 patience = 4
 
