@@ -263,6 +263,17 @@ $(B)/%_routed.png: $$(dir $$@)final/final.def flow/common/image.tcl
 	@DEF_FILE=$< IMAGE_FILE=$@ IMAGE_HEIGHT=800 CELL_LEFS='$(CELL_LEFS) $(call block_lefs,$(notdir $*))' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(dir $@)image_routed.log 2>&1 || { tail -20 $(dir $@)image_routed.log; exit 1; }
 
+# the documents' pictures of the routed levels, without the top's supply
+# mesh, which hides the cells; committed, so they are drawn only on request
+.PHONY: doc-images
+doc-images: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
+
+doc/images/%_routed.png: $(B)/%/final/final.def flow/common/image.tcl
+	@DEF_FILE=$< IMAGE_FILE=$@ IMAGE_HEIGHT=480 HIDE_LAYERS='M8 V8 M9' \
+	  CELL_LEFS='$(CELL_LEFS) $(call block_lefs,$*)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(B)/$*/image_doc.log 2>&1 \
+	  || { tail -20 $(B)/$*/image_doc.log; exit 1; }
+
 # equivalence of the placed netlist, scan chains included, with the RTL
 $(B)/%/equiv/inputs.sha: $(B)/%/place/place.odb $(B)/%/synth/netlist.v FORCE
 	$(call stamp,$(B)/$*/place/place.odb $(B)/$*/synth/netlist.v $(call rtl_files,$*) \
