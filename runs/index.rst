@@ -120,3 +120,33 @@ gives its cause, fix and figures.
      - n/a
      - see record
      - `r09 top on routed partition views <r09_top_placed_on_routed_partition.rst>`_
+   * - r10
+     - deseg
+     - clock tree, routed
+     - -31.1
+     - -2,159
+     - -8.4 (FF)
+     - 0
+     - 0 router markers
+     - see record
+     - `r10 top clock tree and first route <r10_top_clock_tree_and_first_route.rst>`_
+   * - r11
+     - lanebank
+     - routed, GDS, whole sign-off
+     - +45.9
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 5,557 (cells and SRAM)
+     - `r11 decoder hold budget <r11_decoder_hold_budget.rst>`_
+   * - r11
+     - deseg
+     - routed, GDS
+     - +15.6
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0 router markers
+     - 88,682 (with partitions)
+     - `r11 decoder hold budget <r11_decoder_hold_budget.rst>`_
