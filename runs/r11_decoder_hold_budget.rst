@@ -70,6 +70,34 @@ folder, with a warning only. ``flow/common/gds.py`` now passes full paths and
 stops when a placed master is in no LEF file; run on the top's DEF without
 the partition's LEF it stopped with "no LEF abstract for lanebank".
 
+The partition's whole sign-off on the re-closed layout (``build/signoff/
+lanebank``, figures recorded in ``runs/signoff.csv``) ended with SIGNOFF
+PASS, 27 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func SS
+     - +45.9
+     - +33.1
+   * - func TT
+     - +93.6
+     - +19.0
+   * - func FF
+     - +108.1
+     - +9.2
+   * - shift SS, TT, FF
+     - +4,586.1 or more
+     - +33.1, +19.0, +9.2
+
+DRC had no marker outside the 10 rules that stock blocks break (24,934
+there), LVS passed on all 15,686 nets, the static drop was 0.155% on VDD and
+0.158% on VSS, power 27.32 mW on the workload at TT, port-register skew
+9.6 ps and clock slew 34.7 ps.
+
 Own checks on the routed levels (``make checks``): scan shift PASS at both
 levels (18 chains, 50,612 flip-flops at the top), four-state reset PASS, flat
 timing PASS (SS setup +12.7 ps, SS hold +33.7 ps, FF hold +9.5 ps), targets
