@@ -44,6 +44,20 @@ set channel [open $stage/final_drc.rpt]
 set markers [regexp -all {violation type} [read $channel]]
 close $channel
 
+# a Verilog netlist keeps instances and nets in one name space, and a
+# reader stops at a name that is both
+set nets [dict create]
+foreach net [$block getNets] {
+  dict set nets [$net getName] 1
+}
+set clashes [lmap inst [$block getInsts] {
+  if {![dict exists $nets [$inst getName]]} continue
+  $inst getName
+}]
+if {[llength $clashes]} {
+  error "[llength $clashes] instances share their names with nets: [lrange $clashes 0 9]"
+}
+
 # database, DEF and netlist before extraction, which drops the router's
 # patches
 write_db $stage/final.odb

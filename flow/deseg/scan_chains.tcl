@@ -163,7 +163,7 @@ while {1} {
   foreach group $groups {
     set name scan_en_tree_${level}_$number
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
