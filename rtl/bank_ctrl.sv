@@ -19,6 +19,17 @@ module bank_ctrl #(
   output logic [63:0] rdd_data
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] KIND_FULL  = 2'd0;
   localparam logic [1:0] KIND_FLUSH = 2'd3;
   localparam int READ_DEPTH = 4;
@@ -342,22 +353,22 @@ module bank_ctrl #(
     return present;
   endfunction
 
-  read_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_queue_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !rd_valid || (read_count < 3'(READ_DEPTH)) || read_issue);
 
-  read_wait_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_wait_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !read_head_valid || read_issue || (read_wait < 3'd5));
 
-  rmw_read_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  rmw_read_port: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !rmw_start || (sram_enable[op_row[1:0]] && !sram_write[op_row[1:0]] && (sram_address[op_row[1:0]] == op_row[9:2])));
 
-  rmw_write_next: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  rmw_write_next: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !$past(rmw_start) || (rmw_valid && (rmw_row == $past(op_row))));
 
-  rmw_write_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  rmw_write_port: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !rmw_valid || (sram_write[rmw_row[1:0]] && (sram_address[rmw_row[1:0]] == rmw_row[9:2]) && !read_grant[rmw_row[1:0]]));
 
-  fack_table_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fack_table_clear: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !fack_valid || !slot_in_table(fack_slot));
 
 endmodule

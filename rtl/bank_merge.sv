@@ -23,6 +23,17 @@ module bank_merge #(
   output logic [DEPTH-1:0][3:0] entry_slot
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [9:0]  entry_row   [DEPTH];
   logic [63:0] entry_data  [DEPTH];
   logic [5:0]  entry_split [DEPTH];
@@ -109,8 +120,8 @@ module bank_merge #(
   end
 
   // checks
-  store_needs_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store && full));
-  store_or_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store && free));
-  free_selects: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !free || (select != '0));
+  store_needs_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(store && full));
+  store_or_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(store && free));
+  free_selects: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !free || (select != '0));
 
 endmodule

@@ -19,6 +19,17 @@ module bank_queue #(
   input  logic        q_pop
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
@@ -81,7 +92,7 @@ module bank_queue #(
   end
 
   // checks
-  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !bw_valid || (count < COUNT_WIDTH'(DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !q_pop || q_valid);
+  overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !bw_valid || (count < COUNT_WIDTH'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !q_pop || q_valid);
 
 endmodule

@@ -31,6 +31,17 @@ module lane_crc (
   output logic [23:0] finish_residue
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   import deseg_pkg::*;
 
   localparam logic [23:0][87:0] CRC24A_MATRIX = crc_matrix(CRC24A_POLYNOMIAL);
@@ -168,7 +179,7 @@ module lane_crc (
   assign finish_cb_ok = finish_single || !finish_words || (crc24b == 24'd0);
 
   // checks
-  finish_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(aligned_end && finish_valid && !finish_take));
-  remainders_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(aligned_valid && aligned_first && finish_valid && !finish_take));
+  finish_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(aligned_end && finish_valid && !finish_take));
+  remainders_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(aligned_valid && aligned_first && finish_valid && !finish_take));
 
 endmodule

@@ -54,6 +54,17 @@ module lane_out (
   input  logic        rep_credit
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic       word_returned;
   logic [3:0] word_credits;
   logic       report_returned;
@@ -186,8 +197,8 @@ module lane_out (
   assign report_room = !open_reports[1];
 
   // checks
-  word_credit_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_issue && (word_credits == 4'd0)));
-  report_room_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(report_open && open_reports[1]));
-  word_credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_credits <= 4'd8);
+  word_credit_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(word_issue && (word_credits == 4'd0)));
+  report_room_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(report_open && open_reports[1]));
+  word_credits_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) word_credits <= 4'd8);
 
 endmodule

@@ -9,6 +9,17 @@ module lane_power (
   input  logic        power_take
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   import deseg_pkg::*;
 
   localparam logic [23:0][23:0] SQUARE = gf_square_matrix();
@@ -88,6 +99,6 @@ module lane_power (
   end
 
   // checks
-  exponent_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start && pending && !load));
+  exponent_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(start && pending && !load));
 
 endmodule

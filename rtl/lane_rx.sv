@@ -16,6 +16,17 @@ module lane_rx (
   input  logic        head_pop
 );
 
+  // gate-level runs start from any state, so the checks wait for a reset
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [75:0] entry [2];
   logic [1:0]  entry_clk;
   logic [1:0]  capture;
@@ -83,6 +94,6 @@ module lane_rx (
   assign {head_data, head_tb, head_index, head_last} = entry[read_select][74:0];
 
   // checks
-  pop_needs_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_pop && !head_valid));
+  pop_needs_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(head_pop && !head_valid));
 
 endmodule
