@@ -79,7 +79,8 @@
       "+test=review +seed=7",
       "+test=registers +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=contention +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

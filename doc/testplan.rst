@@ -192,8 +192,17 @@ cycle counts and times are those of the RTL on the day the table was written
        ``sts_ready`` high 85% of the time
      - all of the above at random
      - 10,289 and 10,481
+   * - ``+test=contention +seed=11``
+     - eight equal CBs starting in one cycle on eight lanes, on each bank in
+       turn, whose unload times must follow round-robin lane order; on every
+       lane a one-beat CB dropped (index r >= C, then a slot in discard
+       state) straight after a CB that ends with its carry word; an ID read
+       and a CTRL write taken 0 to 9 cycles before a core reset of one or two
+       cycles, 20 resets in all
+     - Crossbar, Lane, Registers, Reset rules
+     - 5,375
 
-The ten runs take about 9 seconds together.
+The eleven runs take about 10 seconds together.
 
 Reset rules as checked
 ----------------------

@@ -2413,6 +2413,116 @@ module deseg_tb;
     finish_test();
   endtask
 
+  // blocks that start together on one bank leave it in round-robin order, so
+  // their unload times rise along the lanes, taken cyclically from the first granted
+  function automatic void check_round_robin(string what, int unload[LANES]);
+    int descents = 0;
+    string times = "";
+    for (int i = 0; i < LANES; i++) begin
+      times = {times, $sformatf(" %0d", unload[i])};
+      if (unload[(i + 1) % LANES] < unload[i])
+        descents++;
+    end
+    $display("%s: unload cycles by lane%s", what, times);
+    if (descents > 1)
+      fail($sformatf("%s: unload cycles by lane%s are not in round-robin order", what, times));
+  endfunction
+
+  task automatic test_contention();
+    tb_model t;
+    tb_model carry_tb;
+    tb_model drop_tb;
+    cb_job j;
+    cb_job carry_job;
+    cb_job drop_job;
+    int unload[LANES];
+    axi_request request;
+    axi_request other;
+    max_cycles = 30000;
+    start_up();
+
+    // eight blocks of whole words start in one cycle on one bank, for every bank
+    for (int bank = 0; bank < 8; bank++) begin
+      t = make_tb(bank, 8, 2072, 2072, 521 * bank, 1'b0);
+      for (int r = 0; r < 8; r++) begin
+        j = t.make_job(r);
+        j.wait_cycles = 40;
+        queue_job((r + bank) % LANES, j);
+      end
+      queue_desc(t);
+      wait_quiet("blocks starting together on one bank");
+      foreach (t.jobs[r]) begin
+        if (t.jobs[r].first_valid_cycle != t.jobs[0].first_valid_cycle)
+          bench_fault("blocks meant to start together started in different cycles");
+        unload[t.jobs[r].lane] = int'(t.jobs[r].last_accept_cycle - t.jobs[r].first_valid_cycle);
+      end
+      check_round_robin($sformatf("eight blocks starting on bank %0d", bank), unload);
+    end
+
+    // a block that ends with its carry word, then at once a one-beat block
+    // dropped with a report, first for an index r >= C and then for a slot that discards
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        carry_tb = make_tb(0, 2, 1024, 1024, 200 + 40 * lane, 1'b0);
+        carry_job = carry_tb.make_job(1);
+        queue_job(lane, carry_job);
+        queue_job((lane + 1) % LANES, carry_tb.make_job(0));
+        if (variant == 0) begin
+          drop_tb = make_tb(1, 1, 48, 48, 4000 + 8 * lane, 1'b1);
+          drop_job = drop_tb.make_job(0);
+          drop_job.index = 1 + lane;
+          drop_job.index_field = 1 + lane;
+          queue_job(lane, drop_job);
+          queue_job(lane, drop_tb.make_job(0));
+          queue_desc(drop_tb);
+        end else begin
+          drop_tb = make_tb(2, 1, 31, 40, 4100 + 8 * lane, 1'b0);
+          drop_job = drop_tb.make_job(0);
+          queue_job(lane, drop_job);
+          queue_desc(drop_tb, 5);
+        end
+        queue_desc(carry_tb);
+        wait_quiet("one-beat block dropped behind a carry word");
+        if (drop_job.first_valid_cycle != carry_job.last_accept_cycle)
+          bench_fault($sformatf("the dropped block on lane %0d did not follow the carry block at once", lane));
+      end
+    end
+    check_counters("after blocks dropped behind carry words");
+
+    // an access taken at each distance before a core reset
+    for (int distance = 0; distance < 10; distance++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (kind == 0)
+          request = axi_read_start(ADDR_ID);
+        else
+          request = axi_write_start(ADDR_CTRL, 32'h0000_00FF);
+        while (request.address_cycle < 0)
+          @(posedge clk);
+        repeat (distance) @(posedge clk);
+        core_reset_pulse(1 + distance % 2);
+        other = axi_read_start(ADDR_ID);
+        axi_wait(request);
+        if (!request.completed)
+          fail($sformatf("%s taken %0d cycles before the core reset was never answered", kind ? "write" : "read", distance));
+        else if (request.resp == RESP_OKAY) begin
+          if (request.response_cycle > reset_edge + 1)
+            fail($sformatf("%s taken at cycle %0d before the core reset (edge %0d) answered OKAY at cycle %0d, expected SLVERR",
+                           kind ? "write" : "read", request.address_cycle, reset_edge, request.response_cycle));
+          if (kind == 0 && request.rdata != ID_VALUE)
+            fail($sformatf("read of ID answered OKAY across the core reset with %h", request.rdata));
+        end else if (request.resp != RESP_SLVERR)
+          fail($sformatf("%s across the core reset: response %0d", kind ? "write" : "read", request.resp));
+        axi_wait(other);
+        if (other.address_cycle != ready_back_cycle[3] || !other.completed || other.resp != RESP_OKAY
+            || other.rdata != ID_VALUE)
+          fail($sformatf("read of ID waiting through the core reset: taken at cycle %0d, arready rose at %0d, response %0d, data %h",
+                         other.address_cycle, ready_back_cycle[3], other.resp, other.rdata));
+        axi_expect(ADDR_CTRL, 32'h0, 32'h0000_00FF, "CTRL after the core reset");
+      end
+    end
+    finish_test();
+  endtask
+
   task automatic test_random();
     max_cycles = 60000;
     start_up();
@@ -2451,6 +2561,7 @@ module deseg_tb;
       "review": test_review();
       "registers": test_registers();
       "random": test_random();
+      "contention": test_contention();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
