@@ -35,14 +35,18 @@ module axil_slave (
   input  logic [31:0] answer_data
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -166,6 +170,6 @@ module axil_slave (
 
   // The register block drops its acknowledge one clk cycle after the request falls, so an axi edge
   // never finds an old acknowledge with the request low, and a new request cannot take a stale answer.
-  acknowledge_follows: assert property (@(posedge axi_clk) disable iff (!reset_seen || axi_reset_n !== 1'b1) request || !acknowledge);
+  acknowledge_follows: assert property (@(posedge axi_clk) disable iff (!reset_seen[1] || axi_reset_n !== 1'b1) request || !acknowledge);
 
 endmodule

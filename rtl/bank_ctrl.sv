@@ -19,14 +19,18 @@ module bank_ctrl #(
   output logic [63:0] rdd_data
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -353,22 +357,22 @@ module bank_ctrl #(
     return present;
   endfunction
 
-  read_queue_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  read_queue_room: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1)
     !rd_valid || (read_count < 3'(READ_DEPTH)) || read_issue);
 
-  read_wait_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  read_wait_bound: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1)
     !read_head_valid || read_issue || (read_wait < 3'd5));
 
-  rmw_read_port: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  rmw_read_port: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1)
     !rmw_start || (sram_enable[op_row[1:0]] && !sram_write[op_row[1:0]] && (sram_address[op_row[1:0]] == op_row[9:2])));
 
-  rmw_write_next: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  rmw_write_next: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1)
     !$past(rmw_start) || (rmw_valid && (rmw_row == $past(op_row))));
 
-  rmw_write_port: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  rmw_write_port: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1)
     !rmw_valid || (sram_write[rmw_row[1:0]] && (sram_address[rmw_row[1:0]] == rmw_row[9:2]) && !read_grant[rmw_row[1:0]]));
 
-  fack_table_clear: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  fack_table_clear: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1)
     !fack_valid || !slot_in_table(fack_slot));
 
 endmodule

@@ -23,14 +23,18 @@ module bank_merge #(
   output logic [DEPTH-1:0][3:0] entry_slot
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -120,8 +124,8 @@ module bank_merge #(
   end
 
   // checks
-  store_needs_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(store && full));
-  store_or_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(store && free));
-  free_selects: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !free || (select != '0));
+  store_needs_room: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !(store && full));
+  store_or_free: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !(store && free));
+  free_selects: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !free || (select != '0));
 
 endmodule

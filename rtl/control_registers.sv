@@ -20,14 +20,18 @@ module control_registers (
   input  logic        event_error
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -107,7 +111,7 @@ module control_registers (
 
     assign counter[c] = {upper, lower};
 
-    full_flag: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) lower_full == (lower == 16'hFFFF));
+    full_flag: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) lower_full == (lower == 16'hFFFF));
   end
 
   // read answer

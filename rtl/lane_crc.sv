@@ -31,14 +31,18 @@ module lane_crc (
   output logic [23:0] finish_residue
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -179,7 +183,7 @@ module lane_crc (
   assign finish_cb_ok = finish_single || !finish_words || (crc24b == 24'd0);
 
   // checks
-  finish_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(aligned_end && finish_valid && !finish_take));
-  remainders_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(aligned_valid && aligned_first && finish_valid && !finish_take));
+  finish_kept: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !(aligned_end && finish_valid && !finish_take));
+  remainders_kept: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !(aligned_valid && aligned_first && finish_valid && !finish_take));
 
 endmodule

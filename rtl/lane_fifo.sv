@@ -13,14 +13,18 @@ module lane_fifo #(
   output logic             credit
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -94,8 +98,8 @@ module lane_fifo #(
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !push || (count < COUNT_WIDTH'(DEPTH)) || pop);
-  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !pop || (count != '0));
-  head_request: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (count == '0) ? (head_bank == 8'd0) : (head_bank == (8'd1 << head_word[2:0])));
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !push || (count < COUNT_WIDTH'(DEPTH)) || pop);
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !pop || (count != '0));
+  head_request: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) (count == '0) ? (head_bank == 8'd0) : (head_bank == (8'd1 << head_word[2:0])));
 
 endmodule

@@ -16,14 +16,18 @@ module lane_rx (
   input  logic        head_pop
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -94,6 +98,6 @@ module lane_rx (
   assign {head_data, head_tb, head_index, head_last} = entry[read_select][74:0];
 
   // checks
-  pop_needs_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(head_pop && !head_valid));
+  pop_needs_head: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !(head_pop && !head_valid));
 
 endmodule

@@ -14,14 +14,18 @@ module report_queue #(
   output logic             credit
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -77,8 +81,8 @@ module report_queue #(
   end
 
   // checks
-  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !push || pop || (count != 2'd2));
-  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !pop || head_valid);
-  head_flags: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (head_valid == (count != 2'd0)) && (!head_valid || (head_words == head_report[WORDS_BIT])));
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !push || pop || (count != 2'd2));
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !pop || head_valid);
+  head_flags: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) (head_valid == (count != 2'd0)) && (!head_valid || (head_words == head_report[WORDS_BIT])));
 
 endmodule

@@ -72,14 +72,18 @@ module tb_tracker (
   output logic         event_error
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -552,7 +556,7 @@ module tb_tracker (
       end
     end
 
-    pending_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(last_grant[l] && !consume && (pending_last == 4'd15)));
+    pending_bound: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !(last_grant[l] && !consume && (pending_last == 4'd15)));
   end
 
   round_robin_arbiter #(
@@ -949,7 +953,7 @@ module tb_tracker (
   end
 
   // checks
-  one_flush: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !flush_valid || !$past(flush_busy));
-  completion_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !completion_push || (unused_completion_count != 5'd16));
+  one_flush: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !flush_valid || !$past(flush_busy));
+  completion_room: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !completion_push || (unused_completion_count != 5'd16));
 
 endmodule

@@ -26,14 +26,18 @@ module xbar (
   output logic [7:0]   last_grant
 );
 
-  // gate-level runs start from any state, so the checks wait for a reset
+  // Gate-level runs start from any state, so the checks wait for a reset
+  // sampled low at two edges in a row, which a random start of the reset
+  // pipeline, two registers deep, cannot give.
   // verilator lint_off PROCASSINIT
-  logic reset_seen = 1'b0;
+  logic [1:0] reset_seen = 2'b00;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= {reset_seen[0], 1'b1};
+    end else if (!reset_seen[1]) begin
+      reset_seen <= 2'b00;
     end
   end
 
@@ -187,8 +191,8 @@ module xbar (
       end
     end
 
-    credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credits <= 3'(BANK_CREDITS));
-    grant_with_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !bank_grant[b] || (credits != 3'd0));
+    credit_bound: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) credits <= 3'(BANK_CREDITS));
+    grant_with_credit: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !bank_grant[b] || (credits != 3'd0));
   end
 
 endmodule
