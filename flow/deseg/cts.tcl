@@ -74,6 +74,61 @@ while {$target - $arrival > $step / 2} {
   incr stages
 }
 puts [format "axi_clk delayed by %d buffers: mean arrival %.1f ps against %.1f ps of clk" $stages $arrival $target]
+
+# partitions clocked with the top's registers
+# The tree builder balances a partition by the late clock-tree figure of its
+# model, the arrival at its latest register, so its registers are clocked on
+# average half the model's spread (late minus early figure) before the
+# top's. A chain of tree buffers ahead of each partition's clock pin delays
+# it by that much at the slow corner.
+proc clock_tree_figure {lib kind} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)} $kind]
+  if {![regexp $pattern $text -> value]} {
+    error "no $kind clock tree path in $lib"
+  }
+  return $value
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+  set lib [lsearch -inline -glob $env(LIB_FILES) "*/[$master getName]_SS.lib"]
+  if {$lib eq ""} {
+    error "no slow-corner model of [$master getName]"
+  }
+  set spread [expr {[clock_tree_figure $lib max] - [clock_tree_figure $lib min]}]
+  set pin [$inst findITerm clk]
+  set name [$inst getName]/clk
+  set start [get_property [get_pins $name] arrival_max_rise]
+  set delay 0.0
+  set step 0.0
+  set stages 0
+  while {$spread / 2 - $delay > $step / 2} {
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block $chain_cell [$inst getName]_clock_delay_$stages]
+    set out [odb::dbNet_create $block [$inst getName]_clock_delay_${stages}_out]
+    $out setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $pin connect $out
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set before $delay
+    set delay [expr {[get_property [get_pins $name] arrival_max_rise] - $start}]
+    set step [expr {$delay - $before}]
+    incr stages
+    if {$stages == 10} {
+      error "$name is delayed only $delay ps of [expr {$spread / 2}] after $stages buffers"
+    }
+  }
+  puts [format "%s delayed by %d buffers, %.1f ps, for a model spread of %.1f ps" $name $stages $delay $spread]
+}
+
 detailed_placement
 global_connect
 estimate_parasitics -placement
