@@ -150,3 +150,23 @@ gives its cause, fix and figures.
      - 0 router markers
      - 88,682 (with partitions)
      - `r11 decoder hold budget <r11_decoder_hold_budget.rst>`_
+   * - r12
+     - lanebank
+     - whole sign-off, SIGNOFF PASS
+     - +45.9
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 5,557 (cells and SRAM)
+     - `r12 first whole sign-off <r12_first_whole_signoff.rst>`_
+   * - r12
+     - deseg
+     - whole sign-off, SIGNOFF PASS
+     - +4.6
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 9,344 (top cells)
+     - `r12 first whole sign-off <r12_first_whole_signoff.rst>`_

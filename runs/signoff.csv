@@ -1,4 +1,18 @@
 name,figure,value
+deseg,bench_cycles,6695
+deseg,bench_unload_cycles,134
+deseg,cell_area_um2,9344.22
+deseg,core_area_um2,30452.4
+deseg,die_area_um2,132897
+deseg,excepted_endpoints,0
+deseg,exceptions,2
+deseg,hold_slack_ns,0.014103
+deseg,period_ns,1
+deseg,power_mw,230.922
+deseg,setup_slack_ns,0.004573
+deseg,synth_cells,35301
+deseg,timed_endpoints,62754
+deseg,wire_length_um,765122
 lanebank,bench_cycles,6695
 lanebank,bench_unload_cycles,134
 lanebank,cell_area_um2,2748.37
