@@ -795,6 +795,13 @@ single-cycle paths, so a chain of the tree's buffers is inserted behind the
 buffer delay of that of the ``clk`` registers. The chain is of the same SLVT
 buffers as the trees, so the two clocks stay matched at FF.
 
+The tree builder balances each partition by its model's late clock-tree
+figure, the arrival at its latest register, which would clock the
+partition's registers on average half the model's spread (late minus early
+figure, 51.9 ps at SS) ahead of the top's. One tree buffer ahead of each
+partition's clock pin makes up that half, and flat timing then finds the
+port registers of both levels within 10.9 ps of their mean at SS.
+
 Scan
 ----
 
