@@ -141,3 +141,45 @@ Coverage fell at both levels (the top's from 99.8% and 98.6% to 97.3% and
 95.6%) with the assertion enables, whose clearing branch no RTL run reaches. The top's setup
 margin of 4.6 ps at sign-off is far below the about 25 ps that the kit update
 is expected to need.
+
+Report excerpts
+---------------
+
+The top's run, one line a check, as printed (the partition's run is alike,
+with 27 checks passed and ``levels`` and ``goals`` not applicable)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  design       14 of 14 items passed, 75 s
+    PASS  structure    7 of 7 items passed, 80 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 201 s
+    PASS  crossings    2 of 2 items passed, 260 s
+    PASS  coverage     3 of 3 items passed, 301 s
+    PASS  equiv        6 of 6 items passed, 305 s
+    PASS  placement    4 of 4 items passed, 362 s
+    PASS  rtl          6 of 6 items passed, 373 s
+    PASS  grid         7 of 7 items passed, 593 s
+    PASS  macros       7 of 7 items passed, 715 s
+    PASS  gatesim      22 of 22 items passed, 812 s
+    PASS  mutants      2 of 2 items passed, 951 s
+    PASS  electrical   13 of 13 items passed, 1102 s
+    PASS  parasitics   3 of 3 items passed, 1108 s
+    PASS  slack        36 of 36 items passed, 1115 s
+    PASS  corners      11 of 11 items passed, 1115 s
+    PASS  lvs          7 of 7 items passed, 1193 s
+    PASS  power        4 of 4 items passed, 1346 s
+    PASS  ir           2 of 2 items passed, 1847 s
+    PASS  routing      6 of 6 items passed, 2153 s
+    PASS  exceptions   3 of 3 items passed, 2666 s
+    PASS  constrained  19 of 19 items passed, 2668 s
+    PASS  clocks       16 of 16 items passed, 2669 s
+    PASS  sdc          21 of 21 items passed, 2671 s
+    PASS  drc          3 of 3 items passed, 2813 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS deseg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
