@@ -183,3 +183,17 @@ with 27 checks passed and ``levels`` and ``goals`` not applicable)::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS deseg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was run in a fresh clone of commit 0de4058 with 8 threads
+(69 minutes). It rebuilt both levels to GDS with the same flow figures (top
+routed setup +7.6 ps, FF hold +14.5 ps, 788,267 instances with fill), the
+partition's sign-off gave SIGNOFF PASS with the record check passing, and the
+top's gave the same figures as above but SIGNOFF FAIL on ``record`` alone,
+since that commit's ``runs/signoff.csv`` had no row for the top yet. The own
+checks and their self-tests all passed. The top's sign-off was then run again
+in that clone at commit b446909, whose changes since 0de4058 are documents,
+records and the pending list: SIGNOFF PASS, 30 checks passed, ``record``
+included.
