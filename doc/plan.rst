@@ -1030,6 +1030,44 @@ models the bumps as feed points on M9.
 Sizes and margins
 -----------------
 
+Measured size
+~~~~~~~~~~~~~
+
+Synthesis replaced the requirements' size estimates of 21,000 cells for a
+partition and 16,000 for the top. The measured sizes below are the planned
+sizes. The cell ceilings of the sign-off limits stand at twice the estimates
+(42,000 and 32,000) and are not targets, and no logic was added or cut to
+approach an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+   * - ``lanebank``
+     - 21,000
+     - 12,309
+     - 14,703
+   * - ``deseg``, without the partitions
+     - 16,000
+     - 35,301
+     - 55,146
+   * - whole design, eight partitions and the top
+     - 184,000
+     - 133,773
+     - 172,770
+
+The figures come from run r12. The partition is at ``MERGE_DEPTH`` = 20, the
+top of its range. Each merge entry adds only about 146 cells, and clock-gated
+storage needs no enable multiplexers, so no depth in range approaches the
+estimate (run r02). The top is more than twice its estimate because it holds
+the crossbar's eight lane FIFOs (about 5,800 flip-flops), the read-out
+response buffers (2,048 flip-flops) and the slots' seen masks (1,024
+flip-flops), which the estimate did not count. The placed counts add the
+clock-tree, timing-repair and tap cells of the layout.
+
 Partition area
 ~~~~~~~~~~~~~~
 
