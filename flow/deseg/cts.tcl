@@ -1,6 +1,7 @@
 source $env(FLOW_DIR)/common/corners.tcl
 source $env(FLOW_DIR)/common/checks.tcl
 source $env(FLOW_DIR)/common/reports.tcl
+source $env(FLOW_DIR)/deseg/hold.tcl
 read_db $env(PLACE_DB)
 read_constraints $env(SDC_FILE)
 source $env(SETRC_TCL)
@@ -139,7 +140,7 @@ report_clock_skew -hold
 # repair at both corners
 repair_timing -setup
 set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 repair_timing -setup
 detailed_placement
 global_connect

@@ -1,6 +1,7 @@
 source $env(FLOW_DIR)/common/corners.tcl
 source $env(FLOW_DIR)/common/checks.tcl
 source $env(FLOW_DIR)/common/reports.tcl
+source $env(FLOW_DIR)/deseg/hold.tcl
 read_db $env(CTS_DB)
 set ::clock_tree_built 1
 read_constraints $env(SDC_FILE)
@@ -27,8 +28,16 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin 4
+repair_hold $hold_margin
+
+# setup margin for the kit update
+# The update's wire capacitance costs the top up to 10 ps (run r13), and
+# the margin left at sign-off must cover it with 10 ps to spare, so paths
+# are repaired to 35 ps on the global routes.
+set setup_target 35
+repair_timing -setup -setup_margin $setup_target -repair_tns 100
+trim_hold_buffers $setup_target 8
+repair_timing -setup -setup_margin $setup_target -repair_tns 100
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -63,12 +72,12 @@ for {set round 1} {$round <= 3} {incr round} {
   set setup [corner_slack SS max]
   set hold [corner_slack FF min]
   puts "extracted round $round: setup $setup ps at SS, hold $hold ps at FF"
-  if {$setup >= 0 && $hold >= 0} break
+  if {$setup >= $setup_target - 10 && $hold >= 0} break
   global_route -start_incremental
-  if {$setup < 0} {
-    repair_timing -setup
+  if {$setup < $setup_target - 10} {
+    repair_timing -setup -setup_margin $setup_target -repair_tns 100
   }
-  repair_timing -hold -hold_margin 10
+  repair_hold 10
   detailed_placement
   global_route -end_incremental
   global_connect

@@ -1,0 +1,63 @@
+# hold repair in two-fin buffers
+# Left to itself the repair delays a path with BUFx4 cells, which give about
+# 17 ps at FF for 42 ps at SS. BUFx2 gives about 13.5 ps for 30 ps, so the
+# same hold costs a tenth less setup and overshoots by less. The decoder
+# inputs, which need about 60 ps of hold delay at FF, lost 30 to 45 ps of
+# setup to the wider cells.
+proc repair_hold {margin} {
+  set wide [get_lib_cells -quiet {*/BUFx3* */BUFx4* */BUFx5* */BUFx6* */BUFx8* */BUFx10* */BUFx12* */BUFx16* */BUFx24*}]
+  if {![llength $wide]} {
+    error "no buffer wider than BUFx2 in the libraries"
+  }
+  set_dont_use $wide
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $wide
+  set channel [open $::env(DONT_USE_FILE)]
+  set_dont_use [read $channel]
+  close $channel
+}
+
+proc worst_through {pin side scene} {
+  set paths [find_timing_paths -through $pin -path_delay $side -scenes $scene]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# smaller hold buffers on paths short of the setup target
+# Setup repair upsizes hold buffers on some paths. Each wide hold buffer on a
+# path below the target is made a BUFx2 of its threshold, and put back where
+# hold at SS or FF would fall below the margin.
+proc trim_hold_buffers {setup_target hold_margin} {
+  set candidates [dict create]
+  set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $setup_target]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [get_property $pin instance]
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {[string match hold* $name] && [regexp {^BUFx([3-9]|[1-9][0-9])[a-z]*_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+        dict set candidates $name [list $master $vt]
+      }
+    }
+  }
+  set kept 0
+  set resized 0
+  dict for {name info} $candidates {
+    lassign $info master vt
+    set inst [get_cells $name]
+    set output [get_pins $name/Y]
+    replace_cell $inst BUFx2_ASAP7_75t_$vt
+    if {[worst_through $output min FF] < $hold_margin || [worst_through $output min SS] < $hold_margin} {
+      replace_cell $inst $master
+      incr kept
+    } else {
+      incr resized
+    }
+  }
+  puts "hold buffers on [llength $paths] paths below $setup_target ps: $resized made BUFx2, $kept kept"
+}
