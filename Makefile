@@ -115,11 +115,120 @@ build/common/dont_use.txt: FORCE
 	@echo '$(DONT_USE)' | tr ' ' '\n' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-kit-eco: build/kit-eco/dont_use.txt build/kit-eco/setRC.tcl
+.PHONY: kit-eco-selftest kit-cost
+KIT_DERIVED := build/kit-eco/dont_use.txt build/kit-eco/setRC.tcl build/kit-eco/rcx_patterns.rules
 
-build/kit-eco/dont_use.txt build/kit-eco/setRC.tcl &: build/common/dont_use.txt flow/kit/derive.tcl
+kit-eco: $(KIT_DERIVED)
+
+$(KIT_DERIVED) &: build/common/dont_use.txt flow/kit/derive.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 	@mkdir -p build/kit-eco
-	tclsh flow/kit/derive.tcl $(LIB_DIR) $(PLATFORM_DIR)/setRC.tcl build/common/dont_use.txt build/kit-eco
+	tclsh flow/kit/derive.tcl $(LIB_DIR) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	  build/common/dont_use.txt build/kit-eco
+
+# an empty library folder, cells without an AOI, a table row of three
+# numbers, and rules without an M5 table
+KIT_SELFTEST := build/kit-eco/selftest
+
+# $(1) case, $(2) library folder, $(3) extraction rules, $(4) expected message
+define kit_selftest_case
+	@mkdir -p $(KIT_SELFTEST)/$(1)
+	@if tclsh flow/kit/derive.tcl $(2) $(PLATFORM_DIR)/setRC.tcl $(3) build/common/dont_use.txt $(KIT_SELFTEST)/$(1) \
+	  > $(KIT_SELFTEST)/$(1).log 2>&1; then echo "kit update derived from a bad input ($(1))"; exit 1; fi
+	@grep -m1 '$(4)' $(KIT_SELFTEST)/$(1).log || { head -5 $(KIT_SELFTEST)/$(1).log; echo "kit update failed for another reason ($(1))"; exit 1; }
+endef
+
+kit-eco-selftest: build/common/dont_use.txt flow/kit/derive.tcl
+	@rm -rf $(KIT_SELFTEST) && mkdir -p $(KIT_SELFTEST)/empty
+	$(call kit_selftest_case,library,$(KIT_SELFTEST)/empty,$(PLATFORM_DIR)/rcx_patterns.rules,no slow-corner Liberty file)
+	$(call kit_selftest_case,cells,tests/cases/kit_no_aoi,$(PLATFORM_DIR)/rcx_patterns.rules,no AOI cell among)
+	$(call kit_selftest_case,row,$(LIB_DIR),tests/cases/kit_rcx_bad_row.rules,line 16 not understood)
+	$(call kit_selftest_case,layer,$(LIB_DIR),tests/cases/kit_rcx_no_m5.rules,no capacitance table of M5)
+
+# cost of the kit update on the routed base layouts
+# Both levels' base databases are extracted with the derived rules, the
+# partition's views are written from its new parasitics, and the top is
+# timed flat and by the sign-off command, with the base figures from the
+# same command beside them. The base files are stamped, not depended on,
+# so that no layout stage of the base is started.
+KIT_COST := build/kit-cost
+KIT_FLAT_NETLISTS := build/lanebank/final/lanebank.v build/deseg/final/deseg.v
+KIT_BASE_lanebank := $(foreach file,final/final.odb final/final.def final/lanebank.v synth/netlist.v,build/lanebank/$(file))
+KIT_BASE_deseg := $(foreach file,final/final.odb final/final.def final/deseg.v synth/netlist.v,build/deseg/$(file)) \
+  $(foreach file,lanebank.lef $(foreach corner,$(CORNERS),lanebank_$(corner).lib),build/lanebank/views/$(file))
+
+kit-cost: $(foreach level,$(LEVELS),build/signoff-kitbase/$(level)/report.json build/signoff-kitcost/$(level)/report.json) \
+  $(foreach corner,SS FF,$(KIT_COST)/flat-base/deseg.$(corner).txt $(KIT_COST)/flat/deseg.$(corner).txt)
+	@python3 flow/kit/cost.py --base build/signoff-kitbase --eco build/signoff-kitcost \
+	  --flat-base $(KIT_COST)/flat-base --flat-eco $(KIT_COST)/flat | tee $(KIT_COST)/cost.txt
+
+# The sign-off command reads each level's databases under the root that
+# -D root= gives, so the base files are linked there. A verdict of FAIL is
+# a figure here, not an error.
+define kit_cost_rules
+$(KIT_COST)/$(1)/inputs.sha: FORCE
+	$$(call stamp,$(KIT_BASE_$(1)),)
+
+$(foreach corner,$(CORNERS),$(KIT_COST)/$(1)/final/$(1)_$(corner).spef) &: $(KIT_COST)/$(1)/inputs.sha $(KIT_DERIVED) flow/kit/extract.tcl
+	@echo "extraction of $(1) with the kit update's rules"
+	@mkdir -p $(KIT_COST)/$(1)/final
+	@LAYOUT_DB=build/$(1)/final/final.odb RULES_FILE=build/kit-eco/rcx_patterns.rules SPEF_STEM=$(KIT_COST)/$(1)/final/$(1) \
+	  CORNERS='$(CORNERS)' $(PNR) -log $(KIT_COST)/$(1)/final/extract.log flow/kit/extract.tcl > /dev/null \
+	  || { tail -20 $(KIT_COST)/$(1)/final/extract.log; exit 1; }
+	@for file in final.odb final.def final.gds; do ln -sfn ../../../$(1)/final/$$$$file $(KIT_COST)/$(1)/final/$$$$file; done
+	@mkdir -p $(KIT_COST)/$(1)/synth && ln -sfn ../../../$(1)/synth/netlist.v $(KIT_COST)/$(1)/synth/netlist.v
+
+build/signoff-kitbase/$(1)/report.json: $(KIT_COST)/$(1)/inputs.sha signoff/$(1).toml
+	@mkdir -p $$(@D)
+	@echo "sign-off timing of $(1), base"
+	@signoff run signoff/$(1).toml --only timing --out $$(@D) > $$(@D).log 2>&1; \
+	  status=$$$$?; tail -1 $$(@D).log; test $$$$status -le 1 -a -f $$@
+
+build/signoff-kitcost/$(1)/report.json: signoff/$(1)-eco.toml $(KIT_COST)/$(1)/final/$(1)_SS.spef
+	@mkdir -p $$(@D)
+	@echo "sign-off timing of $(1) on the kit update's wires"
+	@signoff run signoff/$(1)-eco.toml -D root=$(KIT_COST) --only timing --out $$(@D) > $$(@D).log 2>&1; \
+	  status=$$$$?; tail -1 $$(@D).log; test $$$$status -le 1 -a -f $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call kit_cost_rules,$(level))))
+
+build/signoff-kitcost/deseg/report.json: $(foreach corner,$(CORNERS),$(KIT_COST)/lanebank/views/lanebank_$(corner).lib)
+
+$(KIT_COST)/lanebank/views/views.sdc: constraints/lanebank.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(KIT_COST)/lanebank/views/lanebank_%.lib: $(KIT_COST)/lanebank/final/lanebank_%.spef $(KIT_COST)/lanebank/views/views.sdc \
+  flow/common/views.tcl $(KIT_DERIVED)
+	@echo "views of lanebank at $* on the kit update's wires"
+	@DESIGN_TOP=lanebank STAGE_DIR=$(@D) LAYOUT_DB=build/lanebank/final/final.odb SPEF_FILE=$< SDC_FILE=$(@D)/views.sdc \
+	  CORNER=$* CELL_LEFS='$(CELL_LEFS)' LIB_FILES='$(call cell_libs,$*) $(MACRO_LIBS)' \
+	  SETRC_TCL=build/kit-eco/setRC.tcl DONT_USE_FILE=build/kit-eco/dont_use.txt \
+	  $(PNR) -log $(@D)/views_$*.log flow/common/views.tcl > /dev/null || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(KIT_COST)/lanebank/views/lanebank.lef: $(KIT_COST)/lanebank/views/lanebank_SS.lib ;
+
+# flat timing as the own check runs it, with the decoder streams of lanes
+# 3 and 7 added: $(1) corner, $(2) summary, $(3) top parasitics, $(4) the
+# partition's parasitics
+kit_flat_session = CORNER=$(1) ROLE=$(flat_role_$(1)) LIB_FILES='$(call cell_libs,$(1)) $(MACRO_LIBS)' \
+  NETLISTS='$(KIT_FLAT_NETLISTS)' DESIGN_TOP=deseg CLOCK_TREE=1 SDC_FILE=constraints/deseg.func.sdc \
+  TOP_SPEF=$(3) BLOCK_SPEFS='lanebank $(4)' SUMMARY=$(2) REPORT_DIR=$(dir $(2)) PARASITICS=$(3) \
+  timeout $(CHECK_TIMEOUT) $(PNR) -log $(basename $(2)).log flow/kit/flat_paths.tcl > /dev/null \
+  || { tail -5 $(basename $(2)).log; exit 1; }
+KIT_FLAT_SCRIPTS := constraints/deseg.func.sdc flow/checks/flat_timing.tcl flow/kit/flat_paths.tcl
+
+$(KIT_COST)/flat/deseg.%.txt: $(KIT_COST)/deseg/final/deseg_%.spef $(KIT_COST)/lanebank/final/lanebank_%.spef $(KIT_FLAT_SCRIPTS)
+	@mkdir -p $(@D)
+	@echo "flat timing of deseg at $* on the kit update's wires"
+	@$(call kit_flat_session,$*,$@,$(word 1,$^),$(word 2,$^))
+
+$(KIT_COST)/flat-base/inputs.sha: FORCE
+	$(call stamp,$(KIT_FLAT_NETLISTS) $(foreach level,$(LEVELS),$(foreach corner,SS FF,build/$(level)/final/$(level)_$(corner).spef)),)
+
+$(KIT_COST)/flat-base/deseg.%.txt: $(KIT_COST)/flat-base/inputs.sha $(KIT_FLAT_SCRIPTS)
+	@mkdir -p $(@D)
+	@echo "flat timing of deseg at $*, base"
+	@$(call kit_flat_session,$*,$@,build/deseg/final/deseg_$*.spef,build/lanebank/final/lanebank_$*.spef)
 
 # synthesis
 $(B)/%/synth/inputs.sha: $(DONT_USE_FILE) $$(call block_libs,$$*,SS) FORCE

@@ -1274,6 +1274,92 @@ banned, the swaps would need about 50 + 140 = 190 µm², 4% of the partition's
 4,405 µm² of free placeable area. A path whose slack the added stage consumes
 is repaired by resizing within the 6%.
 
+Kit update
+----------
+
+The kit update bans some cells of the ASAP7 kit and raises its wire
+capacitance. Both are derived at build time from the installed kit by
+``flow/kit/derive.tcl`` (``make kit-eco``), which writes the don't-use list,
+the wire estimates and the extraction rules into ``build/kit-eco/``. It
+prints the number of banned cells and of rewritten tables, and stops on a
+Liberty folder without the cells it expects or on an extraction table that
+it cannot read (``make kit-eco-selftest``).
+
+Banned cells
+~~~~~~~~~~~~
+
+The ban is applied to the cell names of every slow-corner Liberty file of the
+kit, so a kit with other cells gets its own list:
+
+* Flip-flops of drive 1 in the LVT and SLVT flavours, which are the ``DFF*``
+  and ``SDF*`` cells of drive ``x1`` ending in ``_L`` or ``_SL``. Scan
+  flip-flops are included.
+* Inverting compound gates with three or more transistors in series. The
+  stack is counted in both networks: in one it is the largest input group,
+  in the other the number of groups. An AOI or OAI name gives one digit to
+  each group (AOI211 has groups of two, one and one, so one network holds two
+  in series and the other three). A name such as ``A2O1A1I`` applies each
+  operator in turn to the term so far and that many new inputs
+  (!(((A1 A2) + B) C)), and is counted the same way.
+
+Among the AOI and OAI cells only AOI21, AOI22, OAI21 and OAI22 remain, in
+every drive. The installed kit gives 144 banned cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - functions
+     - flavours
+     - cells
+   * - drive-1 flip-flop
+     - DFFHQN, DFFLQN, DFFASRHQN, DFFHQNV2X, DFFHQNV4X, DFFHQNH2V2X, SDFH,
+       SDFL
+     - L, SL
+     - 16
+   * - an input group of three
+     - AOI31, AOI32, AOI33, AOI311, AOI321, AOI322, AOI331, AOI332, AOI333,
+       and the OAI cells of the same groups
+     - L, R, SL, SRAM
+     - 80
+   * - three input groups
+     - AOI211, AOI221, AOI222, OAI211, OAI221, OAI222
+     - L, R, SL, SRAM
+     - 32
+   * - compound gate
+     - A2O1A1I (three in series in the pull-down network), A2O1A1O1I (in
+       both networks), O2A1O1I (in the pull-up network)
+     - L, R, SL, SRAM
+     - 16
+
+The banned names are added to the base don't-use list. The non-inverting AO
+and OA cells are not banned by this rule.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+Wire capacitance rises by 8% on M1 to M3 and by 5% on M4 to M7. M8, M9, the
+pad layer and every resistance are unchanged. The placement and routing
+estimates (``set_layer_rc``) take the factor of each layer, and the
+``set_wire_rc`` values, which are means over the routing layers, take the
+mean factor weighted by the capacitance of M2 to M7 (1.0599).
+
+The extraction rules are rewritten from the kit's OpenRCX rules
+(``rcx_patterns.rules``) into ``build/kit-eco/rcx_patterns.rules`` and are
+never kept in the repository. A table row holds the spacing, the coupling
+capacitance, the fringe capacitance and the resistance, and both capacitance
+columns are scaled. RESOVER tables hold spacings and resistance only and are
+left as they are. The installed rules give 14, 21, 26, 29, 30, 28 and 24
+scaled tables on M1 to M7, and the derivation stops if a layer has none.
+
+A table belongs to the wire being extracted, the metal it is named for, and
+gives that wire's capacitance to its neighbours on its own layer and on the
+layers above and below. Every capacitance of a table takes the factor of the
+table's own metal, also where the neighbour lies on a layer with another
+factor. Each wire's total capacitance therefore rises by its own layer's
+percentage, as the estimates do. On the partition's routed database a net's
+total rose by 5.0% to 8.0% (run r13).
+
 Partition port budgets
 ----------------------
 

@@ -170,3 +170,13 @@ gives its cause, fix and figures.
      - 0
      - 9,344 (top cells)
      - `r12 first whole sign-off <r12_first_whole_signoff.rst>`_
+   * - r13
+     - lanebank, deseg
+     - routed base timed on the kit update's extraction rules
+     - +43.8, -2.4
+     - 0, -2.4
+     - +9.5, +14.2 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - `r13 cost of the kit update <r13_kit_cost.rst>`_

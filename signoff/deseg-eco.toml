@@ -1,0 +1,80 @@
+include = ["signoff/deseg.limits.toml", "signoff/deseg.bumps.toml"]
+design = "designs/deseg.json"
+patience = 4
+
+# axi_clk is divided by two from clk outside the block and arrives in phase
+# with it, so paths between them are synchronous
+related_clocks = [["clk", "axi_clk"]]
+
+# the kit update's layouts of the top and the partition; -D root=... times
+# others on the same rules
+[vars]
+root = "build/eco"
+
+[files]
+synth = "$root/deseg/synth/netlist.v"
+def = "$root/deseg/final/final.def"
+gds = "$root/deseg/final/final.gds"
+
+# the kit update's extraction rules at every corner
+[[corner]]
+name = "SS"
+rcx = "build/kit-eco/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit-eco/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit-eco/rcx_patterns.rules"
+
+[frozen]
+start = "build/deseg/final/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the kit update is an ECO on the signed-off top, whose ports and pins the modem's layout is built on"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "lanebank"
+lef = "$root/lanebank/views/lanebank.lef"
+gds = "$root/lanebank/final/final.gds"
+lib = { SS = "$root/lanebank/views/lanebank_SS.lib", TT = "$root/lanebank/views/lanebank_TT.lib", FF = "$root/lanebank/views/lanebank_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/deseg.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/deseg.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained by location after placement"
+
+# ports that the interface leaves without function
+[[allow]]
+what = "unread_input"
+names = ["desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "descriptor bits [63:53] are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so address bits [1:0] are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the one writable register, CTRL, holds LANE_EN in byte 0, so the other bytes and their strobes have no effect"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_data[18]", "sts_data[19]", "sts_data[20]", "sts_data[21]", "sts_data[22]", "sts_data[23]", "sts_data[24]", "sts_data[25]", "sts_data[26]", "sts_data[27]", "sts_data[28]", "sts_data[29]", "sts_data[30]", "sts_data[31]"]
+reason = "status bits [31:18] are reserved and zero"
