@@ -221,7 +221,8 @@ Partition ports
 
 All partition ports are on ``clk``. Every output is a register output, and every
 input lands on a register, except ``clk``, ``rst_n`` (which goes into its own
-register) and ``scan_en`` (which goes to the clock gates' test enables). Pulses
+register and clears ``dec_ready`` a cycle ahead of it) and ``scan_en`` (which
+goes to the clock gates' test enables). Pulses
 are one cycle wide. The partition has 258 input and 229 output signal pins.
 
 .. list-table:: Clock, reset and test
@@ -695,7 +696,9 @@ Resets
 
 ``rst_n`` is registered in ``reset_ctrl`` and stretched, so that the internal
 core reset stays asserted for at least 16 ``clk`` cycles after any low sample,
-however short the pulse. The stretched reset then runs down a pipeline.
+however short the pulse. The input register is the port's only load, so no
+path runs from the port into either clock domain, and every use of the reset
+comes from a register. The stretched reset then runs down a pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -705,39 +708,46 @@ however short the pulse. The stretched reset then runs down a pipeline.
      - logic reset by it
    * - 1
      - ``rst_n`` input register
-     - none
+     - none; its output stops the handshakes of ``desc_ready``,
+       ``sts_valid``, ``ro_valid`` and the AXI slave's readies
    * - 2
      - stretched core reset
-     - top ``clk`` logic: crossbar, tracker, combiner, read-out, CTRL,
-       counters
+     - top ``clk`` logic: crossbar, tracker, combiner, read-out
+   * - 2
+     - partition reset register in the top, from stages 1 and 2
+     - drives ``lanebank`` port ``rst_n``, which also clears ``dec_ready``
    * - 3
-     - partition reset register in the top
-     - drives ``lanebank`` port ``rst_n``
-   * - 4
      - input register in ``lanebank``
      - lanes and banks
-   * - 4
+   * - 3
      - copy in the top, delayed to match
-     - ``desc_ready``, ``sts_valid``, ``ro_valid``, the AXI slave's view of
-       the core reset
+     - CTRL and the counters, the AXI slave's view of the core reset
 
-When ``rst_n`` is first sampled low at edge t, the top's logic is cleared at
-edge t + 2 and the partitions at edge t + 4. Words and credits in flight
+When ``rst_n`` is first sampled low at edge t, the ports take their last
+transfers at edge t + 1 (``dec_ready`` at t + 2, the AXI slave at the first
+``axi_clk`` edge after t), the top's logic is cleared at edge t + 2, and the
+partitions and the register block at edge t + 3. Every port's handshake thus
+stops at least one edge before the logic behind it is reset, and the
+transfers taken up to then are delivered or dropped as "Henfield-DESEG
+interface" says. Words and credits in flight
 between the stages are dropped everywhere, because every stage sees the reset
 for at least 16 cycles together. Every port holds ready low until the last
 stage has left reset, so ``desc_ready`` stays low until every partition runs.
-Transfers taken in the cycles before the reset reaches a port's logic are
-dropped with the rest of the traffic.
 
 The core reset clears CTRL, so every lane comes up with LANE_EN clear and takes
 and drops every beat. The decoder cores are not reset with the block. Software
 sets each lane's bit once its decoder holds no blocks of dropped TBs and before
 it sends new descriptors.
 
-``axi_rst_n`` is registered twice in the ``axi_clk`` domain. The AXI slave
-receives the delayed core reset copy through an ``axi_clk`` register. While the
-core is in reset it holds its ready outputs low and answers an accepted
-transaction with SLVERR. Requests to the core and answers back use a
+``axi_rst_n`` is registered twice in the ``axi_clk`` domain, and the first
+register is the port's only load. Its output stops the slave's handshakes at
+the next ``axi_clk`` edge, and the second resets the slave an edge later. The
+AXI slave also receives the delayed core reset copy through an ``axi_clk``
+register. From the ``clk`` edge after the one that samples ``rst_n`` low it
+counts the core as down, holds its ready outputs low from the next ``axi_clk``
+edge on and answers every open transaction with SLVERR. The register block
+behind it is reset a cycle after the rest of the top, so the slave never takes
+a transfer while that block is in reset. Requests to the core and answers back use a
 four-phase level handshake. The slave raises a request only while the answer
 is low, and drops it when the answer rises or when an AXI reset arrives, so a
 reset on either side never leaves a stale answer that a later access could

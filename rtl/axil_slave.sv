@@ -77,8 +77,9 @@ module axil_slave (
   logic w_held_next;
   logic ar_held_next;
 
-  // the core counts as down from the clk edge that samples rst_n low, ahead
-  // of the registered view, so that no answer leaves as OKAY after that edge
+  // the core counts as down from the clk edge after the one that samples
+  // rst_n low, ahead of the axi_clk view, so that no answer leaves as OKAY
+  // once the core's reset has started
   logic core_down;
 
   assign core_down = core_reset || !core_run;
@@ -149,7 +150,7 @@ module axil_slave (
       else if (answer_request || fail_request)
         request <= 1'b0;
 
-      // readies follow the core reset from the clk edge that samples it, ahead of the registered view
+      // readies follow the core reset from the clk edge after the one that samples it
       s_axi_awready <= axi_run && core_run && !core_reset && !aw_held_next;
       s_axi_wready  <= axi_run && core_run && !core_reset && !w_held_next;
       s_axi_arready <= axi_run && core_run && !core_reset && !ar_held_next;

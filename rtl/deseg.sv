@@ -55,6 +55,7 @@ module deseg (
   // resets
   logic core_rst_n;
   logic partition_rst_n;
+  logic register_rst_n;
   logic core_run;
   logic axi_core_reset;
   logic axi_reset_n;
@@ -155,6 +156,7 @@ module deseg (
     .axi_rst_n       (axi_rst_n),
     .core_rst_n      (core_rst_n),
     .partition_rst_n (partition_rst_n),
+    .register_rst_n  (register_rst_n),
     .core_run        (core_run),
     .axi_core_reset  (axi_core_reset),
     .axi_reset_n     (axi_reset_n),
@@ -164,7 +166,7 @@ module deseg (
   axil_regs u_axil_regs (
     .clk               (clk),
     .axi_clk           (axi_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (register_rst_n),
     .axi_reset_n       (axi_reset_n),
     .axi_run           (axi_run),
     .axi_core_reset    (axi_core_reset),

@@ -1,6 +1,7 @@
 module lane_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        dec_valid,
   output logic        dec_ready,
@@ -65,7 +66,9 @@ module lane_rx (
   end
 
   // occupancy
-  // dec_ready counts the free entry as filled, so it does not wait for dec_valid
+  // dec_ready counts the free entry as filled, so it does not wait for dec_valid,
+  // and falls a cycle ahead of the reset register, so that no beat is taken at
+  // the edge that resets the lane
   assign occupied[0] = entry[0][75] && !taken[0];
   assign occupied[1] = entry[1][75] && !taken[1];
 
@@ -89,7 +92,7 @@ module lane_rx (
         end
       end
       read_select <= read_select ^ head_pop;
-      dec_ready   <= !(&claimed);
+      dec_ready   <= port_rst_n && !(&claimed);
     end
   end
 

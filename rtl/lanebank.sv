@@ -163,6 +163,7 @@ module lanebank #(
   lane_rx u_lane_rx (
     .clk        (clk),
     .rst_n      (reset_n),
+    .port_rst_n (rst_n),
     .scan_en    (scan_en),
     .dec_valid  (dec_valid),
     .dec_ready  (dec_ready),

@@ -5,6 +5,7 @@ module reset_ctrl (
   input  logic axi_rst_n,
   output logic core_rst_n,
   output logic partition_rst_n,
+  output logic register_rst_n,
   output logic core_run,
   output logic axi_core_reset,
   output logic axi_reset_n,
@@ -20,6 +21,8 @@ module reset_ctrl (
   logic       axi_sampled_n;
 
   // core reset: sample, stretch, pipeline
+  // the port register is the only load of rst_n, so no path runs from the
+  // port into either clock domain
   always_ff @(posedge clk) begin
     sampled_n <= rst_n;
   end
@@ -31,20 +34,22 @@ module reset_ctrl (
       stretch_count <= stretch_count + 5'd1;
   end
 
-  // The partitions' register also takes rst_n and its first sample, so that
-  // the lanes enter reset two edges earlier; they still leave it one cycle
-  // after the top.
   always_ff @(posedge clk) begin
     core_rst_n      <= sampled_n && (stretch_count == 5'(STRETCH));
-    partition_rst_n <= rst_n && sampled_n && core_rst_n;
+    partition_rst_n <= sampled_n && core_rst_n;
     late_n          <= partition_rst_n;
   end
 
   // the copy that matches the partitions' own reset register
   assign core_settled = sampled_n && core_rst_n && partition_rst_n && late_n;
 
-  // ports drop their handshakes at the edge that samples rst_n low
-  assign core_run = rst_n && core_settled;
+  // ports drop their handshakes at the edge after the one that samples rst_n low
+  assign core_run = core_settled;
+
+  // The register block is reset with the partitions, a cycle after the rest
+  // of the top, because the AXI slave's readies fall only at the first
+  // axi_clk edge after the sampling edge.
+  assign register_rst_n = late_n;
 
   // axi side: its own reset in two stages, and a view of the core reset
   always_ff @(posedge axi_clk) begin
@@ -53,7 +58,7 @@ module reset_ctrl (
     axi_core_reset <= !core_settled;
   end
 
-  // valids and readies drop at the edge that samples axi_rst_n low
-  assign axi_run = axi_rst_n && axi_sampled_n && axi_reset_n;
+  // valids and readies drop at the edge after the one that samples axi_rst_n low
+  assign axi_run = axi_sampled_n && axi_reset_n;
 
 endmodule
