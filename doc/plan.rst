@@ -656,7 +656,9 @@ Descriptor tracking
 up to 32 cycles while it checks and broadcasts it. The checks, their order and
 their REASON codes are those of "Henfield-DESEG interface", section Descriptor.
 C·P is formed by a two-stage multiplier. The overlap check compares the new
-region with that of one slot per cycle, over the 16 slots. Two regions of N1
+region with that of one slot per cycle, over the 16 slots, and records which
+slots overlap. At the decision only those that still hold a TB count, so a
+slot that retires during the scan does not reject the descriptor. Two regions of N1
 and N2 words at bases b1 and b2 (N = ceil(C·P/64)) share a word when
 (b2 - b1) mod 8,192 < N1 or (b1 - b2) mod 8,192 < N2.
 

@@ -154,6 +154,7 @@ module tb_tracker (
   logic          check_window;
   logic          count_zero;
   logic          check_overlap;
+  logic [15:0]   overlap_hits;
   logic [20:0]   multiply_sum;
   logic [10:0]   multiply_low;
   logic [9:0]    multiply_high;
@@ -175,9 +176,11 @@ module tb_tracker (
   logic          scan_loaded;
   logic          scan_valid;
   logic          scan_entry_hit;
+  logic [3:0]    scan_entry_slot;
   logic [12:0]   scan_entry_base;
   logic [19:0]   scan_entry_length;
   logic          scan_hit;
+  logic [3:0]    scan_slot;
   logic [19:0]   scan_length;
   logic [12:0]   scan_forward;
   logic [12:0]   scan_backward;
@@ -314,13 +317,18 @@ module tb_tracker (
   // slot's entry is registered first and compared in the next cycle
   always_ff @(posedge clk) begin
     scan_entry_hit    <= slot_tb[intake_step[3:0]];
+    scan_entry_slot   <= intake_step[3:0];
     scan_entry_base   <= table_base[intake_step[3:0]];
     scan_entry_length <= table_length[intake_step[3:0]];
     scan_hit          <= scan_entry_hit;
+    scan_slot         <= scan_entry_slot;
     scan_forward      <= scan_entry_base - desc_base;
     scan_backward     <= desc_base - scan_entry_base;
     scan_length       <= scan_entry_length;
   end
+
+  // a slot that retires while the scan runs no longer counts at the decision
+  assign check_overlap = |(overlap_hits & slot_tb);
 
   always_comb begin
     if (check_busy)
@@ -352,14 +360,14 @@ module tb_tracker (
       check_size    <= 1'b0;
       check_window  <= 1'b0;
       count_zero    <= 1'b0;
-      check_overlap <= 1'b0;
+      overlap_hits  <= 16'd0;
       scan_loaded   <= 1'b0;
       scan_valid    <= 1'b0;
     end else begin
       scan_loaded <= (intake_state == INTAKE_OVERLAP) && !intake_step[4];
       scan_valid  <= scan_loaded;
       if (scan_valid && scan_hit && (({1'b0, scan_forward, 6'd0} < multiply_sum[19:0]) || ({1'b0, scan_backward, 6'd0} < scan_length)))
-        check_overlap <= 1'b1;
+        overlap_hits[scan_slot] <= 1'b1;
       case (intake_state)
         INTAKE_IDLE: begin
           if (desc_take)
@@ -371,7 +379,7 @@ module tb_tracker (
           check_size    <= size_bad;
           check_window  <= 1'b0;
           count_zero    <= (desc_count == 7'd0);
-          check_overlap <= 1'b0;
+          overlap_hits  <= 16'd0;
           intake_step   <= 5'd0;
           if (slots_busy[desc_slot] || (desc_count == 7'd0) || (desc_count > 7'd64) || size_bad)
             intake_state <= INTAKE_DECIDE;
