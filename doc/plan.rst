@@ -295,7 +295,8 @@ are one cycle wide. The partition has 258 input and 229 output signal pins.
    * - ``prm_op``
      - 2
      - in
-     - 0 clear (slot free), 1 set TB valid, 2 set discard
+     - 0 clear (slot free), 1 set TB valid, 2 set discard, 3 close (every
+       CB accepted)
    * - ``prm_slot``
      - 4
      - in
@@ -388,11 +389,12 @@ are one cycle wide. The partition has 258 input and 229 output signal pins.
    * - ``rep_discard``
      - 1
      - out
-     - CB dropped, slot in discard state
+     - CB dropped, slot in discard state, or with ``rep_index_error`` slot
+       closed
    * - ``rep_index_error``
      - 1
      - out
-     - r >= C, CB dropped
+     - r >= C, CB dropped, or with ``rep_discard`` slot closed
    * - ``rep_length_error``
      - 1
      - out
@@ -485,12 +487,15 @@ first row below that applies.
    * - LANE_EN bit clear
      - takes and drops every beat
      - none
-   * - slot neither valid nor discard
+   * - slot free
      - waits with ``dec_ready`` low, which blocks the lane
      - none
    * - slot in discard state
      - takes and drops the CB through ``dec_last``
      - ``rep_discard``
+   * - slot closed
+     - takes and drops the CB through ``dec_last``
+     - ``rep_discard`` and ``rep_index_error``, sent at the first beat
    * - slot valid, r >= C
      - takes and drops the CB through ``dec_last``
      - ``rep_index_error``
@@ -557,8 +562,14 @@ Flush and completion
 
 A CB is accepted when the crossbar's bank arbiter grants its last word. When
 every index 0 to C - 1 of a slot has been accepted and its C products have been
-accumulated, the tracker sends a flush for the slot to all eight banks, one
-flush at a time. The flush is a ninth requester of each bank arbiter and goes
+accumulated, the tracker closes the slot, one slot at a time. It broadcasts
+"close", after which the lanes drop new CBs of the slot, and waits until every
+CB of the slot that a lane had started before has had its last word granted
+and its report taken. A decoder that repeats an index can have such a CB in
+progress. The tracker follows these CBs from their first word at the crossbar
+to their report, four records per lane, since a lane has at most two CBs with
+open reports and two reports waiting at the top. The tracker then sends a
+flush for the slot to all eight banks, one flush at a time. The flush is a ninth requester of each bank arbiter and goes
 through the same output register and bank queue as the words. Lane FIFOs are
 granted in order, so the flush reaches each bank behind every word of the TB. A
 bank holds the flush at the head of its queue until it has written every entry
@@ -674,6 +685,10 @@ and N2 words at bases b1 and b2 (N = ceil(C·P/64)) share a word when
    * - active
      - descriptor accepted, broadcast "set TB valid"
      - every index accepted and combined
+   * - closing
+     - broadcast "close", when no other slot is closing, in order of
+       readiness
+     - every CB that a lane started before the close reported
    * - flushing
      - flush sent, when no other flush is in flight, in order of readiness
      - eight flush acknowledges

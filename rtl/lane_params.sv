@@ -67,7 +67,7 @@ module lane_params (
   assign update_remainder = update_length - {6'd0, update_payload};
 
   // entries
-  // every operation rewrites the whole entry; only the state matters after a clear or a discard
+  // every operation rewrites the whole entry; only the state matters after a clear, a close or a discard
   for (genvar i = 0; i < 16; i++) begin : g_entry
     clock_gate u_gate (
       .clk         (clk),

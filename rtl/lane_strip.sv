@@ -62,6 +62,7 @@ module lane_strip (
 
   localparam logic [1:0] SLOT_VALID   = 2'd1;
   localparam logic [1:0] SLOT_DISCARD = 2'd2;
+  localparam logic [1:0] SLOT_CLOSED  = 2'd3;
 
   logic [1:0]  mode;
   logic [1:0]  mode_next;
@@ -82,6 +83,7 @@ module lane_strip (
 
   logic        slot_valid;
   logic        slot_discard;
+  logic        slot_closed;
   logic        index_fits;
   logic        start_single;
   logic [7:0]  start_payload_last;
@@ -113,6 +115,7 @@ module lane_strip (
   assign read_slot    = head_tb;
   assign slot_valid   = (read_state == SLOT_VALID);
   assign slot_discard = (read_state == SLOT_DISCARD);
+  assign slot_closed  = (read_state == SLOT_CLOSED);
   assign index_fits   = ({1'b0, head_index} < read_count);
 
   // block values from the table entry
@@ -178,13 +181,14 @@ module lane_strip (
                   mode_next = head_last ? MODE_PAD : MODE_RUN;
                 end
               end
-            end else if (slot_valid || slot_discard) begin
+            end else if (slot_valid || slot_discard || slot_closed) begin
+              // a block of a closed slot is reported at its first beat, so
+              // that the report reaches the tracker before the slot retires
               if (report_room) begin
                 start_drop = 1'b1;
                 head_pop   = 1'b1;
-                if (head_last) begin
-                  issue_end = 1'b1;
-                end else begin
+                issue_end  = head_last || slot_closed;
+                if (!head_last) begin
                   mode_next = MODE_DROP;
                 end
               end
@@ -253,7 +257,7 @@ module lane_strip (
       end
 
       if ((mode_next == MODE_DROP) && (mode != MODE_DROP)) begin
-        drop_report <= start_drop;
+        drop_report <= start_drop && !slot_closed;
       end
     end
   end
@@ -304,9 +308,9 @@ module lane_strip (
     token_crc          <= beat_issue && beat_crc;
     token_crc_end      <= beat_issue && beat_crc_end;
     token_end          <= (beat_issue && beat_last) || issue_end;
-    token_discard      <= (mode == MODE_IDLE) ? slot_discard : drop_discard;
-    token_index_error  <= (mode == MODE_IDLE) ? (slot_valid && !index_fits) : drop_index_error;
-    token_length_error <= (mode == MODE_PAD) || !head_last;
+    token_discard      <= (mode == MODE_IDLE) ? (slot_discard || slot_closed) : drop_discard;
+    token_index_error  <= (mode == MODE_IDLE) ? ((slot_valid && !index_fits) || slot_closed) : drop_index_error;
+    token_length_error <= (mode == MODE_PAD) || (!head_last && !((mode == MODE_IDLE) && slot_closed));
     token_single       <= (mode == MODE_IDLE) ? start_single : block_single;
     token_crc16        <= (mode == MODE_IDLE) ? read_crc16 : block_crc16;
     token_slot         <= (mode == MODE_IDLE) ? head_tb : block_slot;

@@ -36,7 +36,10 @@ module tb_tracker (
   input  logic [191:0] rep_residue,
   input  logic [191:0] rep_power,
   output logic [7:0]   rep_credit,
-  // last words granted at the banks
+  // lane words as they reach the crossbar, and last words granted at the banks
+  input  logic [7:0]   lw_valid,
+  input  logic [31:0]  lw_slot,
+  input  logic [7:0]   lw_last,
   input  logic [7:0]   last_grant,
   // flush and its acknowledges
   output logic         flush_valid,
@@ -90,6 +93,7 @@ module tb_tracker (
   localparam logic [1:0] OP_CLEAR   = 2'd0;
   localparam logic [1:0] OP_VALID   = 2'd1;
   localparam logic [1:0] OP_DISCARD = 2'd2;
+  localparam logic [1:0] OP_CLOSE   = 2'd3;
 
   localparam logic [2:0] REASON_BUSY    = 3'd1;
   localparam logic [2:0] REASON_OVERLAP = 3'd2;
@@ -102,6 +106,10 @@ module tb_tracker (
   // cycles from the clear broadcast until every lane copy has dropped the slot
   localparam int CLEAR_WAIT = 4;
 
+  // cycles from the close broadcast until the first word of any block that
+  // a lane started before it has reached the block records
+  localparam int CLOSE_WAIT = 6;
+
   typedef enum logic [2:0] {
     INTAKE_IDLE,
     INTAKE_CHECK,
@@ -109,6 +117,13 @@ module tb_tracker (
     INTAKE_OVERLAP,
     INTAKE_DECIDE
   } intake_state_t;
+
+  typedef enum logic [1:0] {
+    CLOSE_IDLE,
+    CLOSE_BROADCAST,
+    CLOSE_SETTLE,
+    CLOSE_FENCE
+  } close_state_t;
 
   typedef enum logic [1:0] {
     RETIRE_IDLE,
@@ -121,6 +136,8 @@ module tb_tracker (
   logic [15:0] slot_tb;
   logic [15:0] slot_discard;
   logic [15:0] slot_ready;
+  logic [15:0] slot_closed;
+  logic [15:0] slot_fenced;
   logic [15:0] slot_clear;
   logic [15:0] slot_crc_ok;
 
@@ -236,6 +253,8 @@ module tb_tracker (
   logic [23:0]   l_power;
   logic          l_in_tb;
   logic          l_in_discard;
+  logic          l_in_closed;
+  logic          l_closed;
   logic [63:0]   l_seen_row;
   logic [6:0]    l_tally;
   logic [6:0]    l_count;
@@ -262,7 +281,14 @@ module tb_tracker (
   logic [23:0]   d_power;
   logic [63:0]   index_onehot;
 
-  // flush
+  // close, then flush
+  close_state_t close_state;
+  logic [3:0]   close_slot;
+  logic [2:0]   close_timer;
+  logic         close_broadcast;
+  logic         close_pass;
+  logic [7:0]   lane_holds;
+  logic [3:0]   fenced_first;
   logic        flush_busy;
   logic [7:0]  fack_landed_valid;
   logic [3:0]  fack_landed_slot [8];
@@ -476,9 +502,10 @@ module tb_tracker (
     assign table_reason[s] = reason;
   end
 
-  // parameter broadcast; the intake has the bus first
+  // parameter broadcast; the intake has the bus first, then retirement
   assign retire_broadcast = (retire_state == RETIRE_BROADCAST) && !decide_broadcast;
-  assign prm_load         = decide_broadcast || retire_broadcast;
+  assign close_broadcast  = (close_state == CLOSE_BROADCAST) && !decide_broadcast && !retire_broadcast;
+  assign prm_load         = decide_broadcast || retire_broadcast || close_broadcast;
 
   clock_gate u_prm_gate (
     .clk         (clk),
@@ -498,8 +525,8 @@ module tb_tracker (
       prm_crc16   <= desc_crc16;
       prm_length  <= multiply_sum[19:0];
     end else begin
-      prm_op      <= OP_CLEAR;
-      prm_slot    <= retire_slot_held;
+      prm_op      <= retire_broadcast ? OP_CLEAR : OP_CLOSE;
+      prm_slot    <= retire_broadcast ? retire_slot_held : close_slot;
       prm_base    <= 13'd0;
       prm_count   <= 7'd0;
       prm_payload <= 14'd0;
@@ -564,7 +591,59 @@ module tb_tracker (
       end
     end
 
+    // Blocks with words whose reports the tracker has not taken yet, from
+    // their first word at the crossbar. A lane has at most two blocks with
+    // open reports and two reports waiting here, so four records suffice.
+    logic       block_open;
+    logic       block_start;
+    logic [3:0][3:0] record_slot;
+    logic [3:0] record_valid;
+    logic [1:0] record_write;
+    logic [1:0] record_read;
+    logic [3:0] record_match;
+
+    assign block_start = lw_valid[l] && !block_open;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        block_open   <= 1'b0;
+        record_valid <= 4'd0;
+        record_write <= 2'd0;
+        record_read  <= 2'd0;
+      end else begin
+        if (lw_valid[l])
+          block_open <= !lw_last[l];
+        if (block_start)
+          record_write <= record_write + 2'd1;
+        if (consume)
+          record_read <= record_read + 2'd1;
+        for (int k = 0; k < 4; k++) begin
+          if (block_start && (record_write == 2'(k)))
+            record_valid[k] <= 1'b1;
+          else if (consume && (record_read == 2'(k)))
+            record_valid[k] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 4; k++)
+        if (block_start && (record_write == 2'(k)))
+          record_slot[k] <= lw_slot[4*l+3:4*l];
+    end
+
+    always_comb begin
+      for (int k = 0; k < 4; k++)
+        record_match[k] = record_valid[k] && (record_slot[k] == close_slot);
+    end
+
+    assign lane_holds[l] = (|record_match) || (block_start && (lw_slot[4*l+3:4*l] == close_slot));
+
     pending_bound: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !(last_grant[l] && !consume && (pending_last == 4'd15)));
+    record_room: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !block_start || !record_valid[record_write] || consume);
+    record_order: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !consume || (record_valid[record_read] && (record_slot[record_read] == report_head[l][3:0])));
+    closed_words: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1)
+      !(lw_valid[l] && slot_closed[lw_slot[4*l+3:4*l]] && ((close_state == CLOSE_IDLE) || (close_slot != lw_slot[4*l+3:4*l]))));
   end
 
   round_robin_arbiter #(
@@ -629,6 +708,7 @@ module tb_tracker (
     l_power        <= r1_power;
     l_in_tb        <= slot_tb[r1_slot];
     l_in_discard   <= slot_discard[r1_slot];
+    l_in_closed    <= slot_closed[r1_slot];
     l_count        <= table_count[r1_slot];
     if (d_valid && (d_slot == r1_slot)) begin
       l_seen_row <= account_seen[r1_slot] | (index_onehot & {64{d_counted}});
@@ -642,8 +722,11 @@ module tb_tracker (
   assign l_same_slot   = d_valid && (d_slot == l_slot);
   assign l_seen        = l_seen_row[l_index] || (l_same_slot && d_counted && (d_index == l_index));
   assign l_tally_now   = l_tally + 7'(l_same_slot && (d_counted || d_discard_hit));
+  // a block dropped because its slot was closed reports both discard and
+  // index error; it counts as an error whatever the slot holds by now
+  assign l_closed      = l_discard && l_index_error;
   assign l_counted     = l_valid && l_in_tb && l_words && !l_seen;
-  assign l_discard_hit = l_valid && l_in_discard && l_discard;
+  assign l_discard_hit = l_valid && l_in_discard && l_discard && !l_index_error;
 
   clock_gate u_decision_gate (
     .clk         (clk),
@@ -681,8 +764,8 @@ module tb_tracker (
       d_counted      <= l_counted;
       d_discard_hit  <= l_discard_hit;
       d_fail_event   <= l_counted && !l_cb_ok;
-      d_index_event  <= l_valid && l_in_tb && (l_index_error || (l_words && l_seen));
-      d_error_event  <= l_valid && l_in_tb && (l_index_error || (l_words && l_seen) || l_length_error);
+      d_index_event  <= l_valid && ((l_in_tb && !l_closed && (l_index_error || (l_words && l_seen))) || (l_closed && l_in_closed));
+      d_error_event  <= l_valid && ((l_in_tb && (l_index_error || (l_words && l_seen) || l_length_error)) || l_closed);
       d_length_event <= l_valid && l_in_tb && l_length_error;
     end
   end
@@ -751,8 +834,49 @@ module tb_tracker (
   assign comb_residue = d_residue;
   assign comb_power   = d_power;
 
-  // flush, one slot at a time
+  // Close, one slot at a time: the lanes drop new blocks of the slot, and
+  // the flush waits until every block that a lane had started has its last
+  // word granted and its report taken, so that no word of a repeated block
+  // reaches a bank after the flush.
   assign ready_first = lowest_slot(slot_ready);
+  assign close_pass  = (close_state == CLOSE_FENCE) && (lane_holds == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_state <= CLOSE_IDLE;
+      close_slot  <= 4'd0;
+      close_timer <= 3'd0;
+    end else begin
+      case (close_state)
+        CLOSE_IDLE: begin
+          if (slot_ready != 16'd0) begin
+            close_slot  <= ready_first;
+            close_state <= CLOSE_BROADCAST;
+          end
+        end
+        CLOSE_BROADCAST: begin
+          close_timer <= 3'(CLOSE_WAIT - 1);
+          if (close_broadcast)
+            close_state <= CLOSE_SETTLE;
+        end
+        CLOSE_SETTLE: begin
+          close_timer <= close_timer - 3'd1;
+          if (close_timer == 3'd0)
+            close_state <= CLOSE_FENCE;
+        end
+        CLOSE_FENCE: begin
+          if (close_pass)
+            close_state <= CLOSE_IDLE;
+        end
+        default: begin
+          close_state <= CLOSE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // flush, one slot at a time
+  assign fenced_first = lowest_slot(slot_fenced);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -776,9 +900,9 @@ module tb_tracker (
       flush_busy  <= 1'b0;
       fack_mask   <= 8'd0;
     end else begin
-      flush_valid <= !flush_busy && (slot_ready != 16'd0);
-      if (!flush_busy && (slot_ready != 16'd0)) begin
-        flush_slot <= ready_first;
+      flush_valid <= !flush_busy && (slot_fenced != 16'd0);
+      if (!flush_busy && (slot_fenced != 16'd0)) begin
+        flush_slot <= fenced_first;
         flush_busy <= 1'b1;
         fack_mask  <= 8'd0;
       end else if (completion_push) begin
@@ -834,6 +958,8 @@ module tb_tracker (
       slot_tb      <= 16'd0;
       slot_discard <= 16'd0;
       slot_ready   <= 16'd0;
+      slot_closed  <= 16'd0;
+      slot_fenced  <= 16'd0;
       slot_clear   <= 16'd0;
       slot_crc_ok  <= 16'd0;
     end else begin
@@ -845,8 +971,14 @@ module tb_tracker (
         slot_ready[done_slot]  <= 1'b1;
         slot_crc_ok[done_slot] <= done_zero;
       end
-      if (!flush_busy && (slot_ready != 16'd0))
+      if ((close_state == CLOSE_IDLE) && (slot_ready != 16'd0))
         slot_ready[ready_first] <= 1'b0;
+      if (close_broadcast)
+        slot_closed[close_slot] <= 1'b1;
+      if (close_pass)
+        slot_fenced[close_slot] <= 1'b1;
+      if (!flush_busy && (slot_fenced != 16'd0))
+        slot_fenced[fenced_first] <= 1'b0;
       if (retire_valid)
         slot_clear[retire_slot] <= 1'b1;
       if (d_discard_hit && d_final)
@@ -856,6 +988,7 @@ module tb_tracker (
       if (retire_push) begin
         slot_tb[retire_slot_held]      <= 1'b0;
         slot_discard[retire_slot_held] <= 1'b0;
+        slot_closed[retire_slot_held]  <= 1'b0;
       end
     end
   end
