@@ -757,8 +757,10 @@ sets each lane's bit once its decoder holds no blocks of dropped TBs and before
 it sends new descriptors.
 
 ``axi_rst_n`` is registered twice in the ``axi_clk`` domain, and the first
-register is the port's only load. Its output stops the slave's handshakes at
-the next ``axi_clk`` edge, and the second resets the slave an edge later. The
+register is the port's only load. Its output resets the slave at the next
+``axi_clk`` edge, at which the readies are still high, so the slave keeps a
+transfer taken there as the start of a new transaction. The second register
+holds the readies low for one more edge after the slave leaves reset. The
 AXI slave also receives the delayed core reset copy through an ``axi_clk``
 register. From the ``clk`` edge after the one that samples ``rst_n`` low it
 counts the core as down, holds its ready outputs low from the next ``axi_clk``

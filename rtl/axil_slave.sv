@@ -122,9 +122,10 @@ module axil_slave (
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
-      aw_held       <= 1'b0;
-      w_held        <= 1'b0;
-      ar_held       <= 1'b0;
+      // a transfer at the reset's first edge, with the readies still high, starts a new transaction
+      aw_held       <= aw_take;
+      w_held        <= w_take;
+      ar_held       <= ar_take;
       write_failed  <= 1'b0;
       read_failed   <= 1'b0;
       request       <= 1'b0;
@@ -155,9 +156,8 @@ module axil_slave (
       s_axi_wready  <= axi_run && core_run && !core_reset && !w_held_next;
       s_axi_arready <= axi_run && core_run && !core_reset && !ar_held_next;
 
-      // an answer that meets the start of an axi reset is dropped with its transaction
-      s_axi_bvalid <= axi_run && (write_done || (s_axi_bvalid && !s_axi_bready));
-      s_axi_rvalid <= axi_run && (read_done || (s_axi_rvalid && !s_axi_rready));
+      s_axi_bvalid <= write_done || (s_axi_bvalid && !s_axi_bready);
+      s_axi_rvalid <= read_done || (s_axi_rvalid && !s_axi_rready);
 
       if (write_done)
         s_axi_bresp <= (write_fail || fail_request) ? RESP_SLVERR : RESP_OKAY;

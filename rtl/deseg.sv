@@ -58,7 +58,7 @@ module deseg (
   logic register_rst_n;
   logic core_run;
   logic axi_core_reset;
-  logic axi_reset_n;
+  logic axi_slave_rst_n;
   logic axi_run;
 
   // registers
@@ -159,7 +159,7 @@ module deseg (
     .register_rst_n  (register_rst_n),
     .core_run        (core_run),
     .axi_core_reset  (axi_core_reset),
-    .axi_reset_n     (axi_reset_n),
+    .axi_slave_rst_n (axi_slave_rst_n),
     .axi_run         (axi_run)
   );
 
@@ -167,7 +167,7 @@ module deseg (
     .clk               (clk),
     .axi_clk           (axi_clk),
     .core_rst_n        (register_rst_n),
-    .axi_reset_n       (axi_reset_n),
+    .axi_reset_n       (axi_slave_rst_n),
     .axi_run           (axi_run),
     .axi_core_reset    (axi_core_reset),
     .core_run          (core_run),

@@ -8,7 +8,7 @@ module reset_ctrl (
   output logic register_rst_n,
   output logic core_run,
   output logic axi_core_reset,
-  output logic axi_reset_n,
+  output logic axi_slave_rst_n,
   output logic axi_run
 );
 
@@ -19,6 +19,7 @@ module reset_ctrl (
   logic       late_n;
   logic       core_settled;
   logic       axi_sampled_n;
+  logic       axi_reset_n;
 
   // core reset: sample, stretch, pipeline
   // the port register is the only load of rst_n, so no path runs from the
@@ -58,7 +59,11 @@ module reset_ctrl (
     axi_core_reset <= !core_settled;
   end
 
-  // valids and readies drop at the edge after the one that samples axi_rst_n low
-  assign axi_run = axi_sampled_n && axi_reset_n;
+  // The slave is reset from the port register, at the edge after the one
+  // that samples axi_rst_n low, and keeps a transfer taken at that edge,
+  // because its readies are still high there. They rise an edge after the
+  // slave leaves reset.
+  assign axi_slave_rst_n = axi_sampled_n;
+  assign axi_run         = axi_sampled_n && axi_reset_n;
 
 endmodule
