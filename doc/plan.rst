@@ -221,7 +221,8 @@ Partition ports
 
 All partition ports are on ``clk``. Every output is a register output, and every
 input lands on a register, except ``clk``, ``rst_n`` (which goes into its own
-register) and ``scan_en`` (which goes to the clock gates' test enables). Pulses
+register and clears ``dec_ready`` a cycle ahead of it) and ``scan_en`` (which
+goes to the clock gates' test enables). Pulses
 are one cycle wide. The partition has 258 input and 229 output signal pins.
 
 .. list-table:: Clock, reset and test
@@ -294,7 +295,8 @@ are one cycle wide. The partition has 258 input and 229 output signal pins.
    * - ``prm_op``
      - 2
      - in
-     - 0 clear (slot free), 1 set TB valid, 2 set discard
+     - 0 clear (slot free), 1 set TB valid, 2 set discard, 3 close (every
+       CB accepted)
    * - ``prm_slot``
      - 4
      - in
@@ -387,11 +389,12 @@ are one cycle wide. The partition has 258 input and 229 output signal pins.
    * - ``rep_discard``
      - 1
      - out
-     - CB dropped, slot in discard state
+     - CB dropped, slot in discard state, or with ``rep_index_error`` slot
+       closed
    * - ``rep_index_error``
      - 1
      - out
-     - r >= C, CB dropped
+     - r >= C, CB dropped, or with ``rep_discard`` slot closed
    * - ``rep_length_error``
      - 1
      - out
@@ -484,12 +487,15 @@ first row below that applies.
    * - LANE_EN bit clear
      - takes and drops every beat
      - none
-   * - slot neither valid nor discard
+   * - slot free
      - waits with ``dec_ready`` low, which blocks the lane
      - none
    * - slot in discard state
      - takes and drops the CB through ``dec_last``
      - ``rep_discard``
+   * - slot closed
+     - takes and drops the CB through ``dec_last``
+     - ``rep_discard`` and ``rep_index_error``, sent at the first beat
    * - slot valid, r >= C
      - takes and drops the CB through ``dec_last``
      - ``rep_index_error``
@@ -556,8 +562,14 @@ Flush and completion
 
 A CB is accepted when the crossbar's bank arbiter grants its last word. When
 every index 0 to C - 1 of a slot has been accepted and its C products have been
-accumulated, the tracker sends a flush for the slot to all eight banks, one
-flush at a time. The flush is a ninth requester of each bank arbiter and goes
+accumulated, the tracker closes the slot, one slot at a time. It broadcasts
+"close", after which the lanes drop new CBs of the slot, and waits until every
+CB of the slot that a lane had started before has had its last word granted
+and its report taken. A decoder that repeats an index can have such a CB in
+progress. The tracker follows these CBs from their first word at the crossbar
+to their report, four records per lane, since a lane has at most two CBs with
+open reports and two reports waiting at the top. The tracker then sends a
+flush for the slot to all eight banks, one flush at a time. The flush is a ninth requester of each bank arbiter and goes
 through the same output register and bank queue as the words. Lane FIFOs are
 granted in order, so the flush reaches each bank behind every word of the TB. A
 bank holds the flush at the head of its queue until it has written every entry
@@ -655,7 +667,9 @@ Descriptor tracking
 up to 32 cycles while it checks and broadcasts it. The checks, their order and
 their REASON codes are those of "Henfield-DESEG interface", section Descriptor.
 C·P is formed by a two-stage multiplier. The overlap check compares the new
-region with that of one slot per cycle, over the 16 slots. Two regions of N1
+region with that of one slot per cycle, over the 16 slots, and records which
+slots overlap. At the decision only those that still hold a TB count, so a
+slot that retires during the scan does not reject the descriptor. Two regions of N1
 and N2 words at bases b1 and b2 (N = ceil(C·P/64)) share a word when
 (b2 - b1) mod 8,192 < N1 or (b1 - b2) mod 8,192 < N2.
 
@@ -671,6 +685,10 @@ and N2 words at bases b1 and b2 (N = ceil(C·P/64)) share a word when
    * - active
      - descriptor accepted, broadcast "set TB valid"
      - every index accepted and combined
+   * - closing
+     - broadcast "close", when no other slot is closing, in order of
+       readiness
+     - every CB that a lane started before the close reported
    * - flushing
      - flush sent, when no other flush is in flight, in order of readiness
      - eight flush acknowledges
@@ -695,7 +713,9 @@ Resets
 
 ``rst_n`` is registered in ``reset_ctrl`` and stretched, so that the internal
 core reset stays asserted for at least 16 ``clk`` cycles after any low sample,
-however short the pulse. The stretched reset then runs down a pipeline.
+however short the pulse. The input register is the port's only load, so no
+path runs from the port into either clock domain, and every use of the reset
+comes from a register. The stretched reset then runs down a pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -705,39 +725,48 @@ however short the pulse. The stretched reset then runs down a pipeline.
      - logic reset by it
    * - 1
      - ``rst_n`` input register
-     - none
+     - none; its output stops the handshakes of ``desc_ready``,
+       ``sts_valid``, ``ro_valid`` and the AXI slave's readies
    * - 2
      - stretched core reset
-     - top ``clk`` logic: crossbar, tracker, combiner, read-out, CTRL,
-       counters
+     - top ``clk`` logic: crossbar, tracker, combiner, read-out
+   * - 2
+     - partition reset register in the top, from stages 1 and 2
+     - drives ``lanebank`` port ``rst_n``, which also clears ``dec_ready``
    * - 3
-     - partition reset register in the top
-     - drives ``lanebank`` port ``rst_n``
-   * - 4
      - input register in ``lanebank``
      - lanes and banks
-   * - 4
+   * - 3
      - copy in the top, delayed to match
-     - ``desc_ready``, ``sts_valid``, ``ro_valid``, the AXI slave's view of
-       the core reset
+     - CTRL and the counters, the AXI slave's view of the core reset
 
-When ``rst_n`` is first sampled low at edge t, the top's logic is cleared at
-edge t + 2 and the partitions at edge t + 4. Words and credits in flight
+When ``rst_n`` is first sampled low at edge t, the ports take their last
+transfers at edge t + 1 (``dec_ready`` at t + 2, the AXI slave at the first
+``axi_clk`` edge after t), the top's logic is cleared at edge t + 2, and the
+partitions and the register block at edge t + 3. Every port's handshake thus
+stops at least one edge before the logic behind it is reset, and the
+transfers taken up to then are delivered or dropped as "Henfield-DESEG
+interface" says. Words and credits in flight
 between the stages are dropped everywhere, because every stage sees the reset
 for at least 16 cycles together. Every port holds ready low until the last
 stage has left reset, so ``desc_ready`` stays low until every partition runs.
-Transfers taken in the cycles before the reset reaches a port's logic are
-dropped with the rest of the traffic.
 
 The core reset clears CTRL, so every lane comes up with LANE_EN clear and takes
 and drops every beat. The decoder cores are not reset with the block. Software
 sets each lane's bit once its decoder holds no blocks of dropped TBs and before
 it sends new descriptors.
 
-``axi_rst_n`` is registered twice in the ``axi_clk`` domain. The AXI slave
-receives the delayed core reset copy through an ``axi_clk`` register. While the
-core is in reset it holds its ready outputs low and answers an accepted
-transaction with SLVERR. Requests to the core and answers back use a
+``axi_rst_n`` is registered twice in the ``axi_clk`` domain, and the first
+register is the port's only load. Its output resets the slave at the next
+``axi_clk`` edge, at which the readies are still high, so the slave keeps a
+transfer taken there as the start of a new transaction. The second register
+holds the readies low for one more edge after the slave leaves reset. The
+AXI slave also receives the delayed core reset copy through an ``axi_clk``
+register. From the ``clk`` edge after the one that samples ``rst_n`` low it
+counts the core as down, holds its ready outputs low from the next ``axi_clk``
+edge on and answers every open transaction with SLVERR. The register block
+behind it is reset a cycle after the rest of the top, so the slave never takes
+a transfer while that block is in reset. Requests to the core and answers back use a
 four-phase level handshake. The slave raises a request only while the answer
 is low, and drops it when the answer rises or when an AXI reset arrives, so a
 reset on either side never leaves a stale answer that a later access could

@@ -55,9 +55,10 @@ module deseg (
   // resets
   logic core_rst_n;
   logic partition_rst_n;
+  logic register_rst_n;
   logic core_run;
   logic axi_core_reset;
-  logic axi_reset_n;
+  logic axi_slave_rst_n;
   logic axi_run;
 
   // registers
@@ -155,17 +156,18 @@ module deseg (
     .axi_rst_n       (axi_rst_n),
     .core_rst_n      (core_rst_n),
     .partition_rst_n (partition_rst_n),
+    .register_rst_n  (register_rst_n),
     .core_run        (core_run),
     .axi_core_reset  (axi_core_reset),
-    .axi_reset_n     (axi_reset_n),
+    .axi_slave_rst_n (axi_slave_rst_n),
     .axi_run         (axi_run)
   );
 
   axil_regs u_axil_regs (
     .clk               (clk),
     .axi_clk           (axi_clk),
-    .core_rst_n        (core_rst_n),
-    .axi_reset_n       (axi_reset_n),
+    .core_rst_n        (register_rst_n),
+    .axi_reset_n       (axi_slave_rst_n),
     .axi_run           (axi_run),
     .axi_core_reset    (axi_core_reset),
     .core_run          (core_run),
@@ -227,6 +229,9 @@ module deseg (
     .rep_residue       (rep_residue),
     .rep_power         (rep_power),
     .rep_credit        (rep_credit),
+    .lw_valid          (lw_valid),
+    .lw_slot           (lw_slot),
+    .lw_last           (lw_last),
     .last_grant        (last_grant),
     .flush_valid       (flush_valid),
     .flush_slot        (flush_slot),
