@@ -33,9 +33,11 @@ repair_hold $hold_margin
 # setup margin for the kit update
 # The update's wire capacitance costs a top endpoint up to 22.8 ps, and one
 # timed flat up to 24.4 ps (run r13), so sign-off needs 32.8 ps at the top
-# and 34.4 ps flat. Global routes read about 15 ps worse than the extracted
-# detailed routes, so paths are repaired to 45 ps here and to 45 ps again in
-# any round after detailed routing that leaves less than 35 ps.
+# and 34.4 ps flat. Global routes read up to 30 ps worse than the extracted
+# detailed routes on the long decoder wires, and the partition's timing model
+# reads its decoder ports about 4 ps better than flat timing does, so paths
+# are repaired to 45 ps here and again in each round after detailed routing
+# that leaves less than 40 ps.
 set setup_target 45
 repair_timing -setup -setup_margin $setup_target -repair_tns 100
 trim_hold_buffers $setup_target 8
@@ -74,9 +76,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set setup [corner_slack SS max]
   set hold [corner_slack FF min]
   puts "extracted round $round: setup $setup ps at SS, hold $hold ps at FF"
-  if {$setup >= 35 && $hold >= 7} break
+  if {$setup >= 40 && $hold >= 7} break
   global_route -start_incremental
-  if {$setup < 35} {
+  if {$setup < 40} {
     repair_timing -setup -setup_margin $setup_target -repair_tns 100
   }
   repair_hold 10
