@@ -149,7 +149,8 @@ kit-eco-selftest: build/common/dont_use.txt flow/kit/derive.tcl
 # partition's views are written from its new parasitics, and the top is
 # timed flat and by the sign-off command, with the base figures from the
 # same command beside them. The base files are stamped, not depended on,
-# so that no layout stage of the base is started.
+# so that no layout stage of the base is started, and the figures are
+# refused if a base file changed while the measurement ran.
 KIT_COST := build/kit-cost
 KIT_FLAT_NETLISTS := build/lanebank/final/lanebank.v build/deseg/final/deseg.v
 KIT_BASE_lanebank := $(foreach file,final/final.odb final/final.def final/lanebank.v synth/netlist.v,build/lanebank/$(file))
@@ -159,7 +160,9 @@ KIT_BASE_deseg := $(foreach file,final/final.odb final/final.def final/deseg.v s
 kit-cost: $(foreach level,$(LEVELS),build/signoff-kitbase/$(level)/report.json build/signoff-kitcost/$(level)/report.json) \
   $(foreach corner,SS FF,$(KIT_COST)/flat-base/deseg.$(corner).txt $(KIT_COST)/flat/deseg.$(corner).txt)
 	@python3 flow/kit/cost.py --base build/signoff-kitbase --eco build/signoff-kitcost \
-	  --flat-base $(KIT_COST)/flat-base --flat-eco $(KIT_COST)/flat | tee $(KIT_COST)/cost.txt
+	  --flat-base $(KIT_COST)/flat-base --flat-eco $(KIT_COST)/flat \
+	  --stamps $(foreach level,$(LEVELS),$(KIT_COST)/$(level)/inputs.sha) $(KIT_COST)/flat-base/inputs.sha \
+	  > $(KIT_COST)/cost.txt; status=$$?; cat $(KIT_COST)/cost.txt; exit $$status
 
 # The sign-off command reads each level's databases under the root that
 # -D root= gives, so the base files are linked there. A verdict of FAIL is

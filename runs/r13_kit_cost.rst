@@ -233,5 +233,22 @@ Reproduction
 ``make kit-cost`` builds all of the above from the base databases, which it
 stamps and never rebuilds, and prints the tables with the margin targets
 (``flow/kit/cost.py``). It was run once from empty ``build/kit-cost``,
-``build/signoff-kitbase`` and ``build/signoff-kitcost`` folders, with 4
-threads.
+``build/signoff-kitbase`` and ``build/signoff-kitcost`` folders with 4
+threads (102 minutes). Its four sign-off runs gave the figures above to the
+last digit, every endpoint's slack included. Its flat timing did not, because
+the base databases were rebuilt from later commits while it ran: the flat
+sessions read the new netlists against parasitics extracted from the r12
+databases and left 31,652 loaded nets without parasitics. The flat figures
+above come from the first pass, which ran the same targets one at a time on
+the r12 files, and whose base figures equal the own check's in r12 (+4.3,
++33.7 and +9.5 ps). The summary
+now refuses such a run. It fails on a flat summary with nets left without
+parasitics and on any base file that differs from the stamp taken when the
+measurement started, and both were seen to fail on that run::
+
+    kit cost: build/deseg/final/final.odb changed since build/kit-cost/deseg/inputs.sha was written FAIL
+    kit cost: build/kit-cost/flat/deseg.SS.txt: 31652 loaded nets without parasitics FAIL
+    KIT COST FAIL
+
+The figures describe the r12 layouts only. The layouts rebuilt after the RTL
+changes that followed the freeze have not been measured.

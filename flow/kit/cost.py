@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
-"""Usage: cost.py --base DIR --eco DIR --flat-base DIR --flat-eco DIR
+"""Usage: cost.py --base DIR --eco DIR --flat-base DIR --flat-eco DIR [--stamps FILE...]
 
 Compares timing on the base extraction rules with timing on the kit
 update's: the sign-off command's runs of each level (DIR/LEVEL/report.json
 and the endpoint slacks under DIR/LEVEL/timing) and the flat timing summaries
 and endpoint reports (DIR/deseg.CORNER.*). Prints the worst slack before and
 after, the path classes that lose most, and the base margin targets, and
-exits 1 when a figure or a file is missing or a line is not understood.
+exits 1 when a figure or a file is missing, a line is not understood, a flat
+run left loaded nets without parasitics, or a file hashed in a stamp (as
+sha256sum writes it) has changed since.
 """
 
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -24,6 +27,7 @@ HOLD_EXTRA_PS = 5.0
 CLASS_ROWS = 6
 
 END_LINE = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
+STAMP_LINE = re.compile(r"^([0-9a-f]{64})  (.+)$")
 END_HEADER = re.compile(r"^(|(max|min)_delay/(setup|hold) group \S+|\s*Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$")
 
 
@@ -37,6 +41,24 @@ def figure_ps(figures, key, path):
     return 1000.0 * float(figures[key])
 
 
+def changed_files(stamp):
+    """Files of a stamp whose content is no longer the stamped one."""
+    changed = []
+    for line in Path(stamp).read_text().splitlines():
+        match = STAMP_LINE.match(line)
+        if not match:
+            if line:
+                raise ValueError(f"{stamp}: unparsed line: {line}")
+            continue
+        digest = hashlib.sha256()
+        with open(match.group(2), "rb") as file:
+            for block in iter(lambda: file.read(1 << 20), b""):
+                digest.update(block)
+        if digest.hexdigest() != match.group(1):
+            changed.append(match.group(2))
+    return changed
+
+
 def summary(path):
     values = {}
     for line in Path(path).read_text().splitlines():
@@ -46,6 +68,8 @@ def summary(path):
         values[words[0]] = words[1]
     if "error" in values:
         raise ValueError(f"{path}: {values['error']}")
+    if values.get("unannotated_nets", "0") != "0":
+        raise ValueError(f"{path}: {values['unannotated_nets']} loaded nets without parasitics")
     return values
 
 
@@ -128,8 +152,19 @@ def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     for option in ("--base", "--eco", "--flat-base", "--flat-eco"):
         parser.add_argument(option, required=True, type=Path)
+    parser.add_argument("--stamps", nargs="*", default=[], type=Path)
     arguments = parser.parse_args()
     failed = False
+
+    # the base files must be those that the measurement started from
+    for stamp in arguments.stamps:
+        try:
+            for name in changed_files(stamp):
+                print(f"kit cost: {name} changed since {stamp} was written FAIL")
+                failed = True
+        except (OSError, ValueError) as error:
+            print(f"kit cost: {error} FAIL")
+            failed = True
 
     # worst slack by level, mode and corner, and the largest loss of any endpoint
     margins = {}
