@@ -31,7 +31,12 @@ set outside [at_mean_arrival clk]
 set decoder_inputs [get_ports {dec_valid dec_data[*] dec_tb[*] dec_index[*] dec_last}]
 set_input_delay {*}$outside -max 810 $decoder_inputs
 set_input_delay {*}$outside -min 50 $decoder_inputs
-set_output_delay {*}$outside -max 810 [get_ports dec_ready]
+# The top clocks the partitions' registers up to 45 ps after its own port
+# registers (flat timing, run r15), so dec_ready, which the top does not
+# register, leaves later than the 810 ps split assumes. Its output delay
+# carries 35 ps of that offset, which the partition makes up with 25 ps of
+# setup left; with all 45 ps it reached only 20 ps.
+set_output_delay {*}$outside -max 845 [get_ports dec_ready]
 set_output_delay {*}$outside -min 0 [get_ports dec_ready]
 
 # lane words to the crossbar

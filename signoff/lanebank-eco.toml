@@ -43,6 +43,14 @@ sdc = ["constraints/lanebank.shift.sdc"]
 
 # port budgets of the partition, as its constraints for each mode set them
 [[timing.port]]
+name = "dec_ready"
+modes = ["func"]
+input_ns = [0.0, 0.845]
+output_ns = [0.0, 0.845]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
 name = "dec_*"
 modes = ["func"]
 input_ns = [0.05, 0.81]

@@ -61,7 +61,10 @@ set slower_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 set_dont_use $slower_buffers
 repair_timing -hold -allow_setup_violations
 unset_dont_use $slower_buffers
-repair_timing -setup -setup_margin 4
+
+# setup margin for the kit update, whose wire capacitance costs a partition
+# endpoint up to 13.6 ps (run r13); the target at sign-off is 25 ps
+repair_timing -setup -setup_margin 25
 detailed_placement
 global_route -end_incremental
 global_connect
