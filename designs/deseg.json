@@ -80,7 +80,8 @@
       "+test=registers +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=contention +seed=11"
+      "+test=contention +seed=11",
+      "+test=repeat +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -69,7 +69,8 @@
       "+test=review +seed=7",
       "+test=registers +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=repeat +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

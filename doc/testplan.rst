@@ -201,8 +201,33 @@ cycle counts and times are those of the RTL on the day the table was written
        cycles, 20 resets in all
      - Crossbar, Lane, Registers, Reset rules
      - 5,375
+   * - ``+test=repeat +seed=12``
+     - TBs of C = 4, P = 976, so that every block boundary falls inside a
+       word, in which one block comes twice: once while the TB is assembled,
+       and six times after its last block was taken (blocks 0 to 3, the same
+       bits or another block with a valid CRC24B, 0 to 100 cycles later) with
+       the read-out held until the repeat is in; after each, the slot again
+       over the same words (same or other block boundaries), or another slot
+       over the words held complete while the first slot completes elsewhere;
+       every later TB checked bit by bit with its status word, and the
+       counters after each case
+     - Decoder stream errors (index repeated)
+     - fails at 1,640
 
-The eleven runs take about 10 seconds together.
+The twelve runs take about 10 seconds together. Twelve is the most that the
+sign-off command takes.
+
+The run ``repeat`` fails on the RTL of commit 2915e9e, as the known fault of a
+repeated block predicts: a repeat that arrives after its TB's last block was
+taken leaves a half that the next completion of the same slot writes into the
+words of a later TB. The first mismatch is at cycle 1,640::
+
+    BENCH FAIL [1640] TB 11 (slot 2, C 3, K' 1400, K 1400, base 2400, CRC24A)
+    read-out bit 960 (beat 7 bit 64): expected 1, got 0
+
+With ``+keep_going`` the run shows one such bit in a later TB after four of
+the six repeats (the two at 0 cycles are written before the TB's flush), one
+of them in a TB of another slot. The run stays in the list as a known miss.
 
 Reset rules as checked
 ----------------------

@@ -117,6 +117,7 @@ package deseg_ref_pkg;
     int not_before;
     int gap_percent;
     bit measure;
+    int after_others;
 
     int lane;
     bit started;
@@ -139,6 +140,7 @@ package deseg_ref_pkg;
       not_before = 0;
       gap_percent = 0;
       measure = 0;
+      after_others = -1;
       lane = -1;
       started = 0;
       done = 0;
@@ -348,6 +350,31 @@ package deseg_ref_pkg;
       job.last_beat = job.beats.size() - 1;
       jobs.push_back(job);
       return job;
+    endfunction
+
+    // a second delivery of block r: the same bits, or another valid block
+    // with its own CRC24B, so that only the repeat itself is in error
+    function cb_job make_repeat_job(int index, bit new_data);
+      cb_job job = make_job(index);
+      bit_string block;
+      if (new_data) begin
+        block = new();
+        for (int j = 0; j < p; j++)
+          block.push($urandom_range(1, 0) == 1);
+        append_crc(block, crc_of(block, 0, p, POLY_CRC24B, 24), 24);
+        while (block.length < beats_per_cb * 64)
+          block.push($urandom_range(1, 0) == 1);
+        for (int j = 0; j < beats_per_cb; j++)
+          job.beats[j] = block.word(j);
+      end
+      return job;
+    endfunction
+
+    function bit others_done(cb_job repeat_job);
+      foreach (jobs[n])
+        if (jobs[n] != repeat_job && jobs[n].after_others < 0 && !jobs[n].done)
+          return 0;
+      return 1;
     endfunction
 
     // expected outcome from the blocks as delivered

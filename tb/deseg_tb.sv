@@ -587,6 +587,8 @@ module deseg_tb;
       return 0;
     if (t.hold)
       return 0;
+    if (j.after_others >= 0 && !(t.others_done(j) && cycle >= t.last_cb_cycle + j.after_others))
+      return 0;
     return 1;
   endfunction
 
@@ -2523,6 +2525,112 @@ module deseg_tb;
     finish_test();
   endtask
 
+  // C = 4, P = 976: every block boundary falls inside a word, so each middle
+  // block leaves a half at both ends and the outer blocks at one
+  localparam int REPEAT_C = 4;
+  localparam int REPEAT_KPRIME = 1000;
+  localparam int REPEAT_K = 1024;
+
+  function automatic tb_model repeat_tb(int slot, int base, int index, bit new_data, int delay, int first_lane,
+                                        output cb_job repeat_job);
+    tb_model t = make_tb(slot, REPEAT_C, REPEAT_KPRIME, REPEAT_K, base, 1'b0);
+    cb_job j;
+    for (int r = 0; r < REPEAT_C; r++) begin
+      j = t.make_job(r);
+      if (delay < 0 && r > index)
+        j.wait_cycles = 80;
+      queue_job((first_lane + r) % LANES, j);
+    end
+    repeat_job = t.make_repeat_job(index, new_data);
+    repeat_job.after_others = delay;
+    queue_job((first_lane + (delay < 0 ? index : REPEAT_C)) % LANES, repeat_job);
+    queue_desc(t);
+    return t;
+  endfunction
+
+  function automatic tb_model plain_tb(int slot, int base, int first_lane, int c = REPEAT_C,
+                                       int kprime = REPEAT_KPRIME, int k = REPEAT_K);
+    tb_model t = make_tb(slot, c, kprime, k, base, 1'b0);
+    send_tb(t, first_lane, c < LANES ? c : LANES);
+    return t;
+  endfunction
+
+  // read-out held until the repeat is in, so that the repeat meets its own TB
+  task automatic repeat_and_retire(tb_model t, cb_job repeat_job, string what);
+    longint others_end = 0;
+    ro_hold = 1;
+    while (!repeat_job.done)
+      @(posedge clk);
+    if (t.readout_started)
+      bench_fault($sformatf("%s: read-out began before the repeat was taken", what));
+    foreach (t.jobs[n])
+      if (t.jobs[n] != repeat_job && t.jobs[n].last_accept_cycle > others_end)
+        others_end = t.jobs[n].last_accept_cycle;
+    $display("%s: %s, block %0d again from cycle %0d, %0d cycles after the last other block was taken",
+             what, t.describe(), repeat_job.index, repeat_job.first_valid_cycle, repeat_job.first_valid_cycle - others_end);
+    wait_cycles(30);
+    ro_hold = 0;
+    wait_quiet(what);
+  endtask
+
+  task automatic test_repeat();
+    tb_model first;
+    tb_model same_slot;
+    tb_model other_slot;
+    cb_job repeat_job;
+    int slot;
+    int base;
+    int cases[6][3] = '{'{1, 0, 0}, '{2, 1, 0}, '{0, 1, 12}, '{3, 0, 40}, '{1, 1, 100}, '{2, 0, 5}};
+    max_cycles = 30000;
+    start_up();
+
+    // repeat while the TB is being assembled, then the slot and the words reused
+    first = repeat_tb(2, 100, 1, 1'b1, -1, 0, repeat_job);
+    wait_quiet("repeat while assembling");
+    same_slot = plain_tb(2, 100, 3);
+    other_slot = plain_tb(10, 300, 7);
+    wait_quiet("slot reused after a repeat while assembling");
+    other_slot = plain_tb(11, 100, 5);
+    wait_quiet("words reused by another slot");
+    check_counters("after a repeat while assembling");
+
+    // repeat after the TB's last block was taken
+    foreach (cases[n]) begin
+      slot = n % 4;
+      base = 1000 + 700 * n;
+      first = repeat_tb(slot, base, cases[n][0], cases[n][1], cases[n][2], n, repeat_job);
+      repeat_and_retire(first, repeat_job, $sformatf("repeat %0d after completion", n));
+      case (n % 3)
+        0: begin
+          // the same slot over the same words, another slot elsewhere
+          same_slot = plain_tb(slot, base, n + 1);
+          other_slot = plain_tb(slot + 8, base + 200, n + 5);
+          wait_quiet("same slot over the same words");
+        end
+        1: begin
+          // another slot over the words, held complete while the first slot completes elsewhere
+          ro_hold = 1;
+          other_slot = plain_tb(slot + 8, base, n + 1);
+          while (!other_slot.all_jobs_done())
+            @(posedge clk);
+          same_slot = plain_tb(slot, base + 300, n + 5);
+          while (!same_slot.all_jobs_done())
+            @(posedge clk);
+          wait_cycles(100);
+          ro_hold = 0;
+          wait_quiet("another slot over the words");
+        end
+        default: begin
+          // the same slot over the same words with other block boundaries
+          same_slot = plain_tb(slot, base, n + 2, 3, 1400, 1400);
+          wait_quiet("same slot, other boundaries");
+        end
+      endcase
+      check_counters($sformatf("after repeat %0d", n));
+    end
+    finish_test();
+  endtask
+
   task automatic test_random();
     max_cycles = 60000;
     start_up();
@@ -2562,6 +2670,7 @@ module deseg_tb;
       "registers": test_registers();
       "random": test_random();
       "contention": test_contention();
+      "repeat": test_repeat();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
