@@ -196,11 +196,14 @@ cycle counts and times are those of the RTL on the day the table was written
      - eight equal CBs starting in one cycle on eight lanes, on each bank in
        turn, whose unload times must follow round-robin lane order; on every
        lane a one-beat CB dropped (index r >= C, then a slot in discard
-       state) straight after a CB that ends with its carry word; an ID read
-       and a CTRL write taken 0 to 9 cycles before a core reset of one or two
-       cycles, 20 resets in all
+       state) straight after a CB that ends with its carry word, once alone
+       and once behind a nine-beat carry CB while seven CBs start on its bank
+       a cycle later, so that the lane waits for the crossbar when the carry
+       word is due; carry words after a lone CB and between two CBs on every
+       lane; an ID read and a CTRL write taken 0 to 9 cycles before a core
+       reset of one or two cycles, 20 resets in all
      - Crossbar, Lane, Registers, Reset rules
-     - 5,375
+     - 12,191
    * - ``+test=repeat +seed=12``
      - TBs of C = 4, P = 976, so that every block boundary falls inside a
        word, in which one block comes twice: once while the TB is assembled,

@@ -2430,17 +2430,44 @@ module deseg_tb;
       fail($sformatf("%s: unload cycles by lane%s are not in round-robin order", what, times));
   endfunction
 
+  // P = 1000 and K = K' = 1024: block 1 starts 40 bits into a word, so its
+  // payload ends with a carry word that the lane issues after the block's last beat
+  task automatic carry_word_cases();
+    tb_model t;
+    tb_model next;
+    for (int lane = 0; lane < LANES; lane++) begin
+      // the block alone on its lane
+      t = make_tb(0, 2, 1024, 1024, 100 + 40 * lane, 1'b0);
+      queue_job(lane, t.make_job(1));
+      queue_job((lane + 1) % LANES, t.make_job(0));
+      queue_desc(t);
+      wait_quiet("carry word after a lone block");
+
+      // another block straight behind it on the same lane
+      t = make_tb(1, 2, 1024, 1024, 500 + 40 * lane, 1'b0);
+      next = make_tb(2, 2, 1024, 1024, 900 + 40 * lane, 1'b0);
+      queue_job(lane, t.make_job(1));
+      queue_job(lane, next.make_job(1));
+      queue_job((lane + 1) % LANES, t.make_job(0));
+      queue_job((lane + 1) % LANES, next.make_job(0));
+      queue_desc(t);
+      queue_desc(next);
+      wait_quiet("carry word between two blocks");
+    end
+  endtask
+
   task automatic test_contention();
     tb_model t;
     tb_model carry_tb;
     tb_model drop_tb;
+    tb_model load_tb;
     cb_job j;
     cb_job carry_job;
     cb_job drop_job;
     int unload[LANES];
     axi_request request;
     axi_request other;
-    max_cycles = 30000;
+    max_cycles = 40000;
     start_up();
 
     // eight blocks of whole words start in one cycle on one bank, for every bank
@@ -2490,6 +2517,58 @@ module deseg_tb;
       end
     end
     check_counters("after blocks dropped behind carry words");
+
+    // the same with seven blocks starting on one bank a cycle after a carry block
+    // of nine beats, so that its lane is out of word credits when the carry word
+    // is due and the dropped block waits behind it
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        longint start;
+        load_tb = make_tb(3, 7, 2072, 2072, 1000, 1'b0);
+        carry_tb = make_tb(0, 2, 576, 576, 2991 + 40 * lane, 1'b0);
+        for (int r = 0; r < 7; r++)
+          queue_job((lane + 1 + r) % LANES, load_tb.make_job(r));
+        carry_job = carry_tb.make_job(1);
+        queue_job(lane, carry_job);
+        queue_job((lane + 1) % LANES, carry_tb.make_job(0));
+        if (variant == 0) begin
+          drop_tb = make_tb(1, 1, 48, 48, 4000 + 8 * lane, 1'b1);
+          drop_job = drop_tb.make_job(0);
+          drop_job.index = 1 + lane;
+          drop_job.index_field = 1 + lane;
+          queue_job(lane, drop_job);
+          queue_job(lane, drop_tb.make_job(0));
+          queue_desc(drop_tb);
+        end else begin
+          drop_tb = make_tb(2, 1, 31, 40, 4100 + 8 * lane, 1'b0);
+          drop_job = drop_tb.make_job(0);
+          queue_job(lane, drop_job);
+          queue_desc(drop_tb, 5);
+        end
+        foreach (load_tb.jobs[r])
+          load_tb.jobs[r].not_before = max_cycles;
+        carry_job.not_before = max_cycles;
+        queue_desc(load_tb);
+        queue_desc(carry_tb);
+        // the lanes see a descriptor only once its check is over, so the start waits for that
+        while (!(load_tb.desc_sent && carry_tb.desc_sent && drop_tb.desc_sent))
+          @(posedge clk);
+        wait_cycles(34);
+        start = cycle + 2;
+        carry_job.not_before = start;
+        foreach (load_tb.jobs[r])
+          load_tb.jobs[r].not_before = start + 1;
+        wait_quiet("one-beat block dropped behind a carry word, bank loaded", 5000);
+        if (drop_job.first_valid_cycle != carry_job.last_accept_cycle || carry_job.first_valid_cycle != start
+            || load_tb.jobs[0].first_valid_cycle != start + 1)
+          bench_fault($sformatf("the blocks on lane %0d and the bank load did not start as planned", lane));
+      end
+    end
+    check_counters("after blocks dropped behind carry words, bank loaded");
+
+    // carry words after a lone block and between two blocks
+    carry_word_cases();
+    check_counters("after carry words");
 
     // an access taken at each distance before a core reset
     for (int distance = 0; distance < 10; distance++) begin
