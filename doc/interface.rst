@@ -59,15 +59,56 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset clears every lane, bank, slot, counter and the CTRL register, and
-drops every TB in flight without a status word. The SRAM contents are kept but
-are not read again before new data is written.
+drops every TB in flight without a status word. Status words still queued are
+lost. The SRAM contents are kept but are not read again before new data is
+written.
 
-* ``desc_ready``, ``ro_valid`` and ``sts_valid`` fall in the cycle after
-  ``rst_n`` is first sampled low, and ``dec_ready`` within three cycles after
-  it, since the reset reaches the partitions through registers. All stay low
-  until the reset has left the last pipeline stage in the partitions. A beat
-  taken in the cycles before ``dec_ready`` falls is dropped with everything
-  else in flight.
+Edge 0 is the rising edge of ``clk`` that first samples ``rst_n`` low, and edge
+m is the last one that samples it low (m = 0 for a one-cycle pulse). A signal
+that falls at edge n is low from the cycle after edge n, so edge n is the last
+at which it can complete a transfer. The ports act as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - falls at
+     - transfers up to then
+     - rises at
+   * - ``desc_ready``
+     - edge 1
+     - a descriptor taken at edge 0 or 1 is dropped without a status word
+     - edge m + 21
+   * - ``sts_valid``
+     - edge 1
+     - a status word taken at edge 0 or 1 is delivered
+     - with the next status word
+   * - ``ro_valid``
+     - edge 1
+     - a beat taken at edge 0 or 1 is delivered, and its TB gets no status
+       word even if the beat was its last
+     - with the next read-out packet
+   * - ``dec_ready``
+     - edge 2
+     - beats taken at edges 0 to 2 are dropped with everything else in flight
+     - edge m + 21
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - the first ``axi_clk`` edge after edge 0 (edge 1 or 2)
+     - a transaction accepted up to then is answered with SLVERR
+     - the second ``axi_clk`` edge after edge m + 20
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - not affected
+     - a response already presented stays until it is taken
+     - not affected
+
+No port takes a transfer while the logic behind it is in reset, and none
+refuses a transfer while its ready is high.
+
+* A response that the AXI slave presents by the cycle after edge 0 is the
+  normal one. Every response that it presents later, up to the end of the
+  reset, is SLVERR (``s_axi_bresp`` or ``s_axi_rresp`` = 2, ``s_axi_rdata`` =
+  0). A write answered with SLVERR has no lasting effect, since the reset clears
+  CTRL and the counters.
 * A read-out packet in progress ends without ``ro_last``. The data mover must
   discard a packet that it has not seen end with ``ro_last`` when ``ro_valid``
   next rises with a new packet after a reset.
@@ -76,23 +117,28 @@ are not read again before new data is written.
   partly received keeps discarding through that CB's ``dec_last``. Software sets
   LANE_EN once the decoders hold no blocks of dropped TBs, and before it sends
   new descriptors.
-* The AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
-  ``s_axi_arready`` low while the core is in reset. A transaction that it had
-  already accepted is answered with SLVERR (``s_axi_bresp`` or ``s_axi_rresp``
-  = 2) and has no effect.
 * A descriptor, a decoder beat or an AXI access in the first cycle in which the
   corresponding ready is high again after the reset is taken normally.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-An AXI reset aborts the AXI transaction in progress without a response and
-clears any request that the slave had passed to the core. A write that had
-already reached the core has taken effect. The core keeps running, and TBs,
-lanes, counters and CTRL are untouched. ``s_axi_bvalid`` and ``s_axi_rvalid``
-are low during the reset. An access in the first ``axi_clk`` cycle after
-``axi_rst_n`` rises is accepted normally, and no answer of an aborted access is
-ever returned.
+An AXI reset aborts the AXI transactions in progress without a response and
+clears any request that the slave had passed to the core. The core keeps
+running, and TBs, lanes, counters and CTRL are untouched.
+
+Edge a0 is the rising edge of ``axi_clk`` that first samples ``axi_rst_n`` low,
+and a1 the next ``axi_clk`` edge. ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at a1. An address
+or data transfer at a0 or a1 is accepted and its transaction is aborted. A
+response taken at a0 or a1 is delivered, and one not taken by a1 is withdrawn
+and never presented again. The slave passes a write to the core at the first
+``axi_clk`` edge at which it holds both the write's address and data, no read
+waits and no earlier transaction is open. A write passed to the core at a1 or
+earlier takes effect without a response, and a later one has no effect. The
+readies rise at the third ``axi_clk`` edge after the last one that samples
+``axi_rst_n`` low, and an access presented from then on is accepted normally.
+No answer of an aborted access is ever returned.
 
 Decoder streams
 ---------------
@@ -140,13 +186,24 @@ was set at an idle lane, or after a beat with ``dec_last`` begins a new CB.
 
 Each lane takes a beat every cycle. A lane may hold ``dec_ready`` low for at
 most one cycle in each CB while it writes the CB's last partial word, and
-longer only when the crossbar or the banks are congested or when its report
-queue is full. The CRC combination needs 20 cycles of each CB of a TB with
-C > 1, so after such a CB of fewer than 21 beats the next CB's first beat may
-wait until those cycles have passed. Segmentation by TS 38.212 never makes
-such short CBs. A full CB of 8,448 bits is unloaded within 140 cycles, from the
-cycle its first beat is valid to the cycle its last beat is accepted, with all
-eight lanes active on interleaved addresses.
+longer only when the crossbar or the banks are congested, when its report
+queue is full, or when a CB of a TB with C > 1 is shorter than 21 beats. With
+all eight lanes sending CBs back to back, every lane takes a beat every cycle
+when each CB of a TB with C > 1 has at least 21 beats (K of 1,281 bits or
+more), because a lane forms the CRC power of one CB at a time, in a load cycle
+and 20 steps, so the CB after a shorter one waits. The tracker's one report a
+cycle and each lane's two report credits do not bind: for C > 1 the power
+comes first, and for C = 1 the 16 slots hold at most two CBs per lane, which
+the credits cover, so CBs of any size from one beat run at full rate. These
+figures assume that each TB is placed right after the previous one in the
+window, that each CB's payload fills an odd number of whole words (P an odd
+multiple of 64), so that the lanes' CBs start on different banks, and that lane
+i sends CBs i, i + 8, i + 16 and so on of TBs with C = 64, or for C = 1 two TBs
+each. A CB that ends with a partial word adds the one-cycle hold above.
+Segmentation by TS 38.212 never makes CBs shorter than 21 beats for C > 1. A
+full CB of 8,448 bits is unloaded within 140 cycles, from the cycle its first
+beat is valid to the cycle its last beat is accepted, with all eight lanes
+active on interleaved addresses.
 
 A CB whose slot has no valid descriptor waits with ``dec_ready`` low until a
 descriptor for the slot is accepted, and so blocks its lane. A CB whose
@@ -168,9 +225,26 @@ Decoder stream errors
        INDEX_ERROR flag is set, and the ERROR_COUNT register counts the CB.
        The TB completes only if all C valid indices still arrive, and
        otherwise holds its slot until a core reset.
-   * - index repeated within a TB
-     - the CB is written again. The TB's INDEX_ERROR flag is set, the CB is
-       counted once, and the words of that CB in the read-out are unspecified.
+   * - index repeated, the repeat started by its lane before the TB is
+       closed (see below)
+     - the CB is written again, inside the TB's region, and the TB completes
+       only after its last beat. INDEX_ERROR is set for the TB and
+       ERROR_COUNT counts the CB. TB_CRC_OK, CB_CRC_FAILS and
+       CB_CRC_FAIL_COUNT use the copy whose report the tracker takes first.
+       If the copies differ, TB bits r·P to r·P + P - 1 in the read-out are
+       unspecified. Every other bit, and every other TB, is as if the CB had
+       come once.
+   * - index repeated, the repeat started after the TB is closed and before
+       its slot is cleared in the lane
+     - the CB is taken and discarded, delimited by ``dec_last``, and its
+       length is not checked. ERROR_COUNT counts it. INDEX_ERROR is set for
+       the TB if the tracker takes the CB's report before the TB retires. The
+       TB's data and CRC, and every other TB, are unchanged.
+   * - a CB for a slot whose TB has retired
+     - the CB belongs to the TB that holds the slot when the lane starts it.
+       While the slot is free it waits with ``dec_ready`` low, as a CB
+       without a descriptor does, and a repeated index there counts against
+       the new TB.
    * - ``dec_last`` early (before beat ceil(K/64))
      - the lane completes the CB with zero bits, holding ``dec_ready`` low
        while it does. LENGTH_ERROR is set for the TB, the CB's CRC24B check is
@@ -179,6 +253,23 @@ Decoder stream errors
      - the CB ends at beat ceil(K/64). Further beats are taken and discarded
        up to and including the next ``dec_last``. LENGTH_ERROR is set and
        ERROR_COUNT counts the CB.
+
+A lane starts a CB when it takes the CB's first beat from its input buffer,
+which is the cycle after the beat's transfer on an idle lane. The tracker
+closes a TB when it has taken the reports of all C CBs and combined them, 16
+cycles after the last beat of the TB's last CB at the earliest (later when that
+CB is shorter than 21 beats), and the lanes drop CBs of the TB that they start
+from three cycles after the close. The two outcomes of a repeat near the close
+differ only in when the TB completes and, if the copies differ, in the bits of
+index r. A repeat in progress at the close holds the TB's flush until its last
+word has been written, so no word of it reaches the window after the TB is
+complete. The lanes clear the slot when the TB retires. On an idle lane whose
+report queue is empty, with no descriptor decided and no other TB retiring in
+those cycles, a repeat whose first beat is taken at or before the fourth edge
+ahead of the edge that takes the TB's last read-out beat gets INDEX_ERROR in
+the TB's status word. One whose first beat is taken up to four edges after
+that edge is discarded and counted only, and one taken from the fifth edge
+after it belongs to the next TB in the slot.
 
 Descriptor
 ----------
@@ -254,6 +345,11 @@ rejects the descriptor with that REASON code.
    * - 2 (region overlap)
      - the TB's words, BASE to BASE + ceil(C * P / 64) - 1 modulo 8,192,
        share a word with those of a slot that is not free
+
+The overlap check uses the slots that hold a TB at edge 27 after the
+descriptor's transfer (edge 0). A TB that retires at or before that edge, so
+that its status word can be taken from edge 28 on, does not count, and one that
+retires later does.
 
 A descriptor rejected as slot busy gets its status word at once and leaves the
 slot's TB alone. A descriptor rejected for another reason puts its slot into a
@@ -356,7 +452,8 @@ Read-out
      - valid bytes in the beat, 1 to 16
 
 A TB is complete when every CB has been accepted, every partial word has been
-written and the TB's CRC is checked. Complete TBs are read out one at a time in
+written, the TB's CRC is checked and every repeated CB that a lane started
+before the TB was closed has ended. Complete TBs are read out one at a time in
 the order in which they completed, the lower slot first when two complete in
 the same cycle. The read-out carries the A data bits of the TB, without its CRC,
 in ceil(A/128) beats. TB bit k is bit k mod 128 of beat k/128. Bytes above
@@ -528,6 +625,11 @@ Where requests meet
    * - a flush and a late word of the same TB
      - the flush is sent only after every CB's last word has been granted at
        its bank, so it is queued behind every word of the TB
+   * - a flush and a repeated CB of the same TB
+     - the flush waits until every CB of the TB that a lane started before
+       the close has had its last word granted and its report taken, and the
+       lanes drop the CBs that they start later, so no word of the TB reaches
+       a bank after its flush
    * - two or more lanes on one bank
      - the bank's arbiter grants one word a cycle, round robin, and the others
        wait in their lane FIFOs. Words of one lane stay in order.
