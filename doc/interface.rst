@@ -129,14 +129,22 @@ running, and TBs, lanes, counters and CTRL are untouched.
 
 Edge a0 is the rising edge of ``axi_clk`` that first samples ``axi_rst_n`` low,
 and a1 the next ``axi_clk`` edge. ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at a1. An address
-or data transfer at a0 or a1 is accepted and its transaction is aborted. A
-response taken at a0 or a1 is delivered, and one not taken by a1 is withdrawn
-and never presented again. The slave passes a write to the core at the first
-``axi_clk`` edge at which it holds both the write's address and data, no read
-waits and no earlier transaction is open. A write passed to the core at a1 or
-earlier takes effect without a response, and a later one has no effect. The
-readies rise at the third ``axi_clk`` edge after the last one that samples
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at a1.
+
+* An address or data transfer at a0, and every transaction open at a0, is
+  aborted without a response.
+* An address or data transfer at a1 is kept. It starts a new transaction,
+  which the slave serves normally after the reset, so an access presented in
+  the first cycle after a one-cycle reset is taken normally.
+* A response taken at a0 or a1 is delivered, and one not taken by a1 is
+  withdrawn and never presented again.
+* The slave passes a write to the core at the first ``axi_clk`` edge at which
+  it holds both the write's address and data, no read waits and no earlier
+  transaction is open. A write passed to the core at a0 or earlier takes
+  effect, even without a response, and a later one of an aborted transaction
+  has no effect.
+
+The readies rise at the third ``axi_clk`` edge after the last one that samples
 ``axi_rst_n`` low, and an access presented from then on is accepted normally.
 No answer of an aborted access is ever returned.
 
