@@ -17,8 +17,8 @@ each CB with K - K' filler bits and bits above K - 1 in its last beat. Filler
 and padding bits are random, so a lane that keeps them is seen. From the CBs as
 actually delivered (a flipped bit, a CB cut short by an early ``dec_last``,
 extra beats after a late one, an index out of range or repeated) it derives
-the expected read-out bits, the words whose contents the interface leaves
-unspecified, and every field of the status word.
+the expected read-out bits, the bits that the interface leaves unspecified,
+and every field of the status word.
 
 The CRC functions follow TS 38.212 section 5.1, with the register starting at
 zero and parity bit p0 appended first. At the start of every run the bench
@@ -55,8 +55,8 @@ Checks in every run
    * - item
      - check
    * - read-out data
-     - every bit below A of every beat, except words that the interface leaves
-       unspecified after a repeated index
+     - every bit below A of every beat, except the P bits of a CB that came
+       twice with different contents
    * - read-out framing
      - ``ro_tb`` is the slot of an accepted TB whose CBs were all taken, no TB
        is read out twice, ``ro_bytes`` is 16 on every beat but the last and
@@ -99,8 +99,8 @@ Runs
 
 The bench runs once per entry in this table, in the simulator, with
 ``+period_ns=1`` added. A run passes when its last line is ``BENCH PASS``. The
-cycle counts and times are those of the RTL on the day the table was written
-(Verilator, one thread).
+cycle counts are those of the RTL of commit c1be8e3 (branch rtl-fix), with
+``+keep_going`` for the run that fails there (Verilator, one thread).
 
 .. list-table::
    :header-rows: 1
@@ -116,14 +116,14 @@ cycle counts and times are those of the RTL on the day the table was written
        waits for its CBs, the counters, and completion order behind a long
        read-out
      - Read-out, Status, Registers
-     - 2,479
+     - 2,525
    * - ``+test=workload +seed=2``
      - twelve TBs of C = 8 with K = K' = 8,448, each CB on its own lane, bases
        packed one after the other so that all eight lanes write interleaved
        words; prints ``FIGURE unload_cycles`` with the largest unload time of
        the 96 full CBs and fails above 140
      - Decoder streams (140-cycle unload), DR10
-     - 6,695
+     - 6,703
    * - ``+test=outoforder +seed=3``
      - an all-ones TB over words 0 to 1,447, then three TBs of C = 8, P = 3,592
        at bases 0, 456 and 912 whose even CBs arrive 400 cycles before their
@@ -134,25 +134,37 @@ cycle counts and times are those of the RTL on the day the table was written
        to 32 halves waiting in every bank, the second time with every row
        moved by four
      - Where requests meet (merge table full), DR3
-     - 7,745
+     - 7,791
    * - ``+test=core_reset +seed=4``
      - a core reset of five cycles with a read-out 135 beats into a packet, CBs
        part-way on all eight lanes and an AXI read taken just before it; a
        descriptor and a CTRL write waiting through it and taken in the first
        ready cycle; lanes that finish the cut CBs while LANE_EN is set; a full
-       C = 8 TB over the old region checked bit by bit; then a one-cycle reset
-       with CBs in flight and a write whose address was taken before it, which
-       must be answered SLVERR and leave CTRL cleared
+       C = 8 TB over the old region checked bit by bit; a one-cycle reset with
+       CBs in flight and a write whose address was taken before it, which must
+       be answered SLVERR and leave CTRL cleared; then four resets of one and
+       four cycles, edge 0 on either phase of ``axi_clk``, that meet transfers
+       on every port on purpose: three status words queued (two delivered at
+       edges 0 and 1, one lost), a read-out held until edge 0 (two beats
+       delivered), a descriptor taken at edge 0 or 1 (dropped), CBs in mid-flight
+       on all lanes, and either an AXI read and write taken at the first
+       ``axi_clk`` edge after edge 0 (SLVERR) or a response presented before
+       the reset and taken after it (the normal one); the slots and words
+       reused after each
      - Core reset alone, DR4, DR5, DR2
-     - 1,935
+     - 6,591
    * - ``+test=axi_reset +seed=5``
      - five AXI resets under random core traffic: with an answered read held by
        ``s_axi_rready``, with an answered write held by ``s_axi_bready``, with
        an address taken and its data not yet sent, with a read taken and not
-       answered, and while idle; an access in the first ``axi_clk`` cycle after
-       each; no stale answer; TBs, CTRL and counters untouched
+       answered, and while idle; an access in the first cycle in which the
+       readies are back; no stale answer; TBs, CTRL and counters untouched;
+       then, with the core idle, a CTRL write taken at the edge before a0
+       (takes effect, no answer), one taken at a0 (aborted, no effect), one
+       taken at a1 (served after the reset), and held read responses released
+       for a0 and for a1 (delivered)
      - AXI reset alone, DR5
-     - 3,057
+     - 3,007
    * - ``+test=errors +seed=6``
      - REASON 4 (C = 0, C = 65), REASON 5 in each of its forms, REASON 2 and
        REASON 1 against a held TB, REASON 3 (C = 63, P = 8,424), the rejected
@@ -163,7 +175,7 @@ cycle counts and times are those of the RTL on the day the table was written
        lane a one-beat CB with index r >= C at C = 1 ahead of the TB's only
        valid CB, with INDEX_ERROR and ERROR_COUNT checked
      - Decoder stream errors, Descriptor
-     - 3,737
+     - 4,257
    * - ``+test=review +seed=7``
      - a descriptor waiting through reset; CBs in the cycle after their
        descriptor on lanes 3 and 7 with the slot moved to a new base each
@@ -171,27 +183,31 @@ cycle counts and times are those of the RTL on the day the table was written
        while six lanes stream a C = 12 TB; C = 10, P = 8,424 and C = 2,
        P = 4,288; windows wrapping over all-ones and all-zeros data; a slot
        reused in the cycle of the status word of a 1,053-beat TB; CBs sent
-       ahead of their descriptor
-     - DR1, DR2, DR6, DR9, Status
-     - 13,147
+       ahead of their descriptor; a descriptor over the words of a TB whose
+       last read-out beat is held and released 16 to 32 cycles after the
+       descriptor's transfer, accepted when that TB's status word comes by
+       edge 28 after it and rejected with REASON 2 otherwise, both outcomes
+       required
+     - DR1, DR2, DR6, DR9, Status, Descriptor (overlap check)
+     - 16,759
    * - ``+test=registers +seed=8``
      - reset values of every register, address bits [1:0], unmapped reads and
        writes, writes to read-only registers, WSTRB on CTRL, address and data
        in either order with slow answers, a read beside a write of CTRL, a lane
        with its LANE_EN bit clear taking and dropping CBs, counter clears with
        WSTRB 0000, the status queue with ``sts_ready`` held low (16 words, then
-       ``desc_ready`` low), twelve REJECT_COUNT clears moved one cycle at a
-       time across six rejections, and random traffic with ``ro_ready`` and
+       ``desc_ready`` low), twelve REJECT_COUNT clears moved one cycle at a time
+       across six rejections, and random traffic with ``ro_ready`` and
        ``sts_ready`` toggling
      - Registers, Status, Where requests meet
-     - 6,031
+     - 6,045
    * - ``+test=random +seed=9`` and ``+seed=10``
      - forty random TBs, C from 1 to 12 and one in ten from 13 to 64 with
        small CBs, random K', filler, CRC16 at C = 1, bases and lanes, 15% of
        TBs with a flipped bit, gaps in the decoder streams, ``ro_ready`` and
        ``sts_ready`` high 85% of the time
      - all of the above at random
-     - 10,289 and 10,481
+     - 9,929 and 10,643
    * - ``+test=contention +seed=11``
      - eight equal CBs starting in one cycle on eight lanes, on each bank in
        turn, whose unload times must follow round-robin lane order; on every
@@ -201,54 +217,96 @@ cycle counts and times are those of the RTL on the day the table was written
        a cycle later, so that the lane waits for the crossbar when the carry
        word is due; carry words after a lone CB and between two CBs on every
        lane; an ID read and a CTRL write taken 0 to 9 cycles before a core
-       reset of one or two cycles, 20 resets in all
-     - Crossbar, Lane, Registers, Reset rules
-     - 12,191
+       reset of one or two cycles, 20 resets in all; last, CBs back to back on
+       all eight lanes with the read-out held, TBs one after the other in the
+       window and lane i sending CBs i, i + 8 and so on: three C = 64 TBs of
+       21-beat CBs (P = 1,216, K = 1,281), where no lane may hold
+       ``dec_ready`` low, three of 20-beat CBs, where every lane must, and
+       C = 1 TBs of one and three beats, two per lane, at full rate
+     - Crossbar, Lane, Registers, Reset rules, Decoder streams (CB size for
+       full rate)
+     - 18,927, fails
    * - ``+test=repeat +seed=12``
-     - TBs of C = 4, P = 976, so that every block boundary falls inside a
-       word, in which one block comes twice: once while the TB is assembled,
-       and six times after its last block was taken (blocks 0 to 3, the same
-       bits or another block with a valid CRC24B, 0 to 100 cycles later) with
-       the read-out held until the repeat is in; after each, the slot again
-       over the same words (same or other block boundaries), or another slot
-       over the words held complete while the first slot completes elsewhere;
-       every later TB checked bit by bit with its status word, and the
-       counters after each case
+     - TBs of C = 4, P = 976, so that every CB boundary falls inside a word,
+       in which one CB comes twice: once while the TB is assembled, and six
+       times after its last CB was taken (CBs 0 to 3, the same bits or
+       another CB with a valid CRC24B, 0 to 100 cycles later) with the
+       read-out held until the repeat is in; after each, the slot again over
+       the same words (same or other CB boundaries), or another slot over the
+       words held complete while the first slot completes elsewhere; a repeat
+       taken four and six edges ahead of the TB's last read-out beat
+       (INDEX_ERROR); a repeat after its TB retired, which waits for the
+       slot's next descriptor and counts against the new TB; every later TB
+       checked bit by bit with its status word, and the counters after each
+       case
      - Decoder stream errors (index repeated)
-     - fails at 1,640
+     - 4,377
 
-The twelve runs take about 10 seconds together. Twelve is the most that the
-sign-off command takes.
+The twelve runs take about 12 seconds together. Twelve is the most that the
+sign-off command takes, so new cases join the runs whose subject they share.
 
-The run ``repeat`` fails on the RTL of commit 2915e9e, as the known fault of a
-repeated block predicts: a repeat that arrives after its TB's last block was
-taken leaves a half that the next completion of the same slot writes into the
-words of a later TB. The first mismatch is at cycle 1,640::
+Known misses
+~~~~~~~~~~~~
 
-    BENCH FAIL [1640] TB 11 (slot 2, C 3, K' 1400, K 1400, base 2400, CRC24A)
-    read-out bit 960 (beat 7 bit 64): expected 1, got 0
+The run ``contention`` fails on the RTL of commit c1be8e3 and on that of
+commit 2915e9e. With 21-beat CBs every lane holds ``dec_ready`` low for one
+cycle in each CB once its input buffer is full (five cycles on each lane over
+24 CBs), against the interface's statement that 21 beats keep every lane at
+full rate. A probe by hand with 22-beat CBs (K = 1,345) and four TBs showed no
+such cycle, and 21-beat CBs over four TBs showed 13 on each lane.
 
-With ``+keep_going`` the run shows one such bit in a later TB after four of
-the six repeats (the two at 0 cycles are written before the TB's flush), one
-of them in a TB of another slot. The run stays in the list as a known miss.
+On the RTL of commit 2915e9e, which predates the interface's reset, repeat and
+overlap rules, these runs fail as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - first mismatch
+   * - ``repeat``
+     - cycle 1,640: a stale half of a CB repeated after its TB's last CB was
+       taken is written into a later TB of the same slot (TB 11, read-out bit
+       960). With ``+keep_going`` four of the six repeats after completion
+       corrupt a later TB, one of them in another slot.
+   * - ``core_reset``
+     - cycle 2,134: one status word and one read-out beat are taken at edges 0
+       and 1 of the reset instead of two, and the AXI readies are already low
+       at the first ``axi_clk`` edge after edge 0
+   * - ``axi_reset``
+     - cycle 377: a read response held by ``s_axi_rready`` is withdrawn at a0
+       instead of a1, and a CTRL write presented for a1 is not taken there
+   * - ``review``
+     - cycle 13,430: a descriptor whose overlapping TB retired by edge 27
+       after it is rejected with REASON 2
 
 Reset rules as checked
 ----------------------
 
-A core reset is taken at the first ``clk`` edge that samples ``rst_n`` low.
-From the next edge, for 16 cycles and for as long as ``rst_n`` stays low,
-``desc_ready``, ``ro_valid`` and ``sts_valid`` must be low. ``dec_ready`` must
-be low from the fourth edge, and so must the AXI slave's ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` at every ``axi_clk`` edge from then on. Transfers at the edge that samples the reset are
-dropped with everything else, and the bench keeps presenting what it had
-presented. An AXI read taken before the reset may be answered OKAY only if
-``s_axi_rvalid`` rose by the edge after the reset edge; any later answer must
-be SLVERR. These checks are not applied to the power-up reset, since the
-design's flip-flops have no defined state before it.
+Edge 0 of a core reset is the first ``clk`` edge that samples ``rst_n`` low,
+and edge m the last. ``desc_ready``, ``ro_valid`` and ``sts_valid`` must be low
+from edge 2 to edge m + 21, and ``dec_ready`` from edge 3. ``desc_ready`` and
+all of ``dec_ready`` must be high at edge m + 22. The AXI readies must be low at
+every ``axi_clk`` edge after the first one that follows edge 0, up to the second
+``axi_clk`` edge after edge m + 20, and high at the next, unless the bench holds
+a transaction or a response on that side. A status word or read-out beat taken
+at edge 0 or 1 is checked as delivered, and the read-out's TB is then dropped
+without a status word. A descriptor taken at edge 0 or 1 is dropped, and
+decoder beats taken up to edge 2 are dropped with their CBs. An AXI transaction
+with a transfer up to the first ``axi_clk`` edge after edge 0 must be answered
+SLVERR, with read data 0, unless its response was already presented at that
+edge. These checks are not applied to the power-up reset, since the design's
+flip-flops have no defined state before it, and the bench presents no
+descriptor at its first two edges.
 
-For an AXI reset, ``s_axi_rvalid`` and ``s_axi_bvalid`` must be low at every
-``axi_clk`` edge after one that sampled ``axi_rst_n`` low, up to the first that
-samples it high. The bench drops its own AXI transactions with the reset.
+For an AXI reset, edge a0 is the first ``axi_clk`` edge that samples
+``axi_rst_n`` low. Transfers at a0 and a1 are taken as the interface says: a
+transaction with a transfer up to a0 is aborted (at a0, or at a1 once a
+response it had out is withdrawn), a response taken at a0 or a1 is delivered,
+and a transaction whose transfers came at a1 is served after the reset. The
+readies, ``s_axi_rvalid`` and ``s_axi_bvalid`` must be low from the edge after
+a1 to the third ``axi_clk`` edge after the last one that samples the reset low,
+and the readies high at the next.
 
 Readings the interface leaves open
 ----------------------------------
@@ -263,8 +321,20 @@ with TB_CRC_OK, CB_CRC_FAILS, INDEX_ERROR and LENGTH_ERROR zero, and its
 discarded CBs are expected to add nothing to the counters.
 
 The bench takes a CTRL write as effective four ``clk`` cycles after its
-response. With a repeated index, TB_CRC_OK is not checked, and the counters
-follow the value in the status word.
+response. Of two copies of a CB the bench takes the first as the one whose
+report the tracker takes first. Where the copies differ it leaves the CB's P
+bits in the read-out and TB_CRC_OK open, and CB_CRC_FAILS too if only one copy
+fails its CRC24B, and the counters then follow the status word. A repeat that
+starts after the TB is closed leaves the data as the first copy made it, so the
+two outcomes of a repeat near the close are the same at the ports except for
+those bits.
+
+The interface gives INDEX_ERROR for a repeat whose first beat is taken at or
+before the fourth edge ahead of the edge that takes the TB's last read-out
+beat, and then speaks of repeats taken "up to four edges after that edge" and
+"from the fifth edge after it". The edge meant is not clear, so the bench
+checks only the first statement (repeats four and six edges ahead) and a
+repeat long after the TB retired.
 
 Not checked
 -----------
@@ -279,7 +349,7 @@ Not checked
 * The five-cycle bound of a read-out read against writes on one SRAM, and the
   10-cycle latency from beat to SRAM write, which are not visible at the ports.
 * A lane's ``dec_ready`` rate under congestion, beyond the 140-cycle unload
-  bound of the workload run. The round-robin order at a bank is therefore not
+  bound of the workload run and the full-rate CB sizes of the contention run. The round-robin order at a bank is therefore not
   checked either, since a lane that loses a turn shows only as a later
   ``dec_ready``, with no bound in the interface for it.
 * Scan: ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not

@@ -125,6 +125,8 @@ package deseg_ref_pkg;
     bit payload_done;
     bit dropped;
     longint first_valid_cycle;
+    longint first_accept_cycle;
+    longint previous_end;
     longint last_accept_cycle;
     int stall_cycles;
 
@@ -147,6 +149,8 @@ package deseg_ref_pkg;
       payload_done = 0;
       dropped = 0;
       first_valid_cycle = -1;
+      first_accept_cycle = -1;
+      previous_end = -1;
       last_accept_cycle = -1;
       stall_cycles = 0;
     endfunction
@@ -179,6 +183,7 @@ package deseg_ref_pkg;
     bit expect_tb_crc_ok;
     bit tb_crc_dontcare;
     int expect_cb_fails;
+    bit cb_fails_dontcare;
     bit expect_index_error;
     bit expect_length_error;
     int expect_error_cbs;
@@ -225,6 +230,7 @@ package deseg_ref_pkg;
       dropped = 0;
       reserved_bits = '0;
       tb_crc_dontcare = 0;
+      cb_fails_dontcare = 0;
     endfunction
 
     function void set_fields(int slot_value, int c_value, int kprime_value, int k_value, int base_value, bit crc16_value);
@@ -377,16 +383,35 @@ package deseg_ref_pkg;
       return 1;
     endfunction
 
-    // expected outcome from the blocks as delivered
+    // the K' bits that a lane takes from a job, zeros after an early dec_last
+    function bit_string delivered_block(cb_job job);
+      bit_string block = new();
+      for (int j = 0; j < kprime; j++) begin
+        if (j >= 64 * job.beats.size())
+          block.push(1'b0);
+        else
+          block.push(job.beats[j >> 6][j & 63]);
+      end
+      return block;
+    endfunction
+
+    // expected outcome from the blocks as delivered; of two copies of a block
+    // the first is taken, and where they differ the block's bits, the TB CRC
+    // and, if their CRC24B results differ, CB_CRC_FAILS are left open
     function void derive();
       bit_string result = new();
       bit_string block;
+      bit_string first_copy[];
+      bit crc_fail[];
       int delivered[];
-      int first_word;
-      int last_word;
+      bit fail_now;
+      bit differ;
       result.zeros(int'(b));
       delivered = new[c];
+      first_copy = new[c];
+      crc_fail = new[c];
       expect_cb_fails = 0;
+      cb_fails_dontcare = 0;
       expect_index_error = 0;
       expect_length_error = 0;
       expect_error_cbs = 0;
@@ -400,29 +425,32 @@ package deseg_ref_pkg;
           expect_error_cbs++;
           continue;
         end
+        block = delivered_block(job);
+        fail_now = c > 1 && crc_of(block, 0, kprime, POLY_CRC24B, 24) != 0;
         delivered[job.index]++;
         if (delivered[job.index] > 1) begin
           expect_index_error = 1;
           expect_error_cbs++;
-          tb_crc_dontcare = 1;
-          first_word = (job.index * p) / 64;
-          last_word = (job.index * p + p - 1) / 64;
-          for (int j = first_word * 64; j < last_word * 64 + 64 && j < a; j++)
-            dontcare.set(j, 1'b1);
+          differ = 0;
+          for (int j = 0; j < kprime; j++)
+            if (block.get(j) != first_copy[job.index].get(j))
+              differ = 1;
+          if (differ) begin
+            tb_crc_dontcare = 1;
+            for (longint j = longint'(job.index) * p; j < longint'(job.index) * p + p && j < a; j++)
+              dontcare.set(int'(j), 1'b1);
+          end
+          if (fail_now != crc_fail[job.index])
+            cb_fails_dontcare = 1;
           continue;
         end
+        first_copy[job.index] = block;
+        crc_fail[job.index] = fail_now;
         if (job.mode != CB_NORMAL) begin
           expect_length_error = 1;
           expect_error_cbs++;
         end
-        block = new();
-        for (int j = 0; j < kprime; j++) begin
-          if (job.mode == CB_EARLY_LAST && j >= 64 * job.beats.size())
-            block.push(1'b0);
-          else
-            block.push(sent[job.index].get(j));
-        end
-        if (c > 1 && crc_of(block, 0, kprime, POLY_CRC24B, 24) != 0)
+        if (fail_now)
           expect_cb_fails++;
         for (int j = 0; j < p; j++)
           result.set(job.index * p + j, block.get(j));
@@ -479,6 +507,7 @@ package deseg_ref_pkg;
     bit data_done;
     bit completed;
     bit aborted;
+    bit reset_hit;
     bit [1:0] resp;
     bit [31:0] rdata;
     longint address_cycle;
@@ -499,6 +528,7 @@ package deseg_ref_pkg;
       data_done = !is_write;
       completed = 0;
       aborted = 0;
+      reset_hit = 0;
       resp = 2'b11;
       rdata = '0;
       address_cycle = -1;

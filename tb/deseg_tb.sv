@@ -7,13 +7,13 @@ module deseg_tb;
 
   localparam int LANES = 8;
   localparam int SLOTS = 16;
-  localparam int RESET_STRETCH = 16;
-  localparam int AXI_READY_SETTLE = 4;
+  localparam int RESET_RISE = 21;
   localparam int FREEZE_CYCLES = 48;
   localparam int ORDER_MARGIN = 500;
   localparam int UNLOAD_LIMIT = 140;
   localparam int AXI_TIMEOUT = 4000;
   localparam int LANE_EN_SETTLE = 4;
+  localparam int REASON_AT_RETIRE = -2;
 
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_CTRL = 12'h004;
@@ -185,7 +185,14 @@ module deseg_tb;
   longint check_low_until = -1;
   int core_resets = 0;
   int axi_resets = 0;
-  bit rst_low_previous = 0;
+  longint reset_last_low = -1;
+  int reset_step = -1;
+  longint axi_fall_edge = -1;
+  int axi_parity = 0;
+  tb_model reset_desc_dropped[$];
+  bit axi_in_reset = 0;
+  longint axi_reset_first = -1;
+  longint axi_reset_last = -1;
   bit [3:0] ready_back_pending = '0;
   longint ready_back_cycle[4];
 
@@ -202,6 +209,7 @@ module deseg_tb;
   int lane_gap[LANES];
   bit [7:0] lane_enabled_known = '0;
   longint lane_idle_since[LANES];
+  longint lane_last_end[LANES];
   bit lane_isolated[LANES];
   bit [63:0] lane_junk_fields[LANES];
   longint last_dec_activity = -1000;
@@ -216,6 +224,10 @@ module deseg_tb;
   bit ro_hold = 0;
   int sts_ready_percent = 100;
   bit sts_hold = 0;
+
+  // the last read-out beat of one TB is held until a set cycle
+  tb_model ro_last_held = null;
+  longint ro_last_release = 0;
 
   int desc_low_streak = 0;
   int sts_ready_streak = 0;
@@ -289,7 +301,6 @@ module deseg_tb;
   bit axi_previous_bvalid = 0;
   bit axi_previous_bready = 0;
   logic [1:0] axi_previous_b = '0;
-  bit axi_rst_low_previous = 0;
 
   // failure reporting; +keep_going lists every mismatch before the run ends
   bit keep_going = 0;
@@ -393,6 +404,8 @@ module deseg_tb;
       return 0;
     if (!status_seen_of(t.after_status_of))
       return 0;
+    if (t.intended == REASON_AT_RETIRE)
+      return 1;
     r = predict(t, hazard, why);
     return !hazard;
   endfunction
@@ -402,6 +415,13 @@ module deseg_tb;
     bit hazard;
     string why;
     int r;
+    if (t.intended == REASON_AT_RETIRE) begin
+      t.reason = REASON_AT_RETIRE;
+      t.desc_sent = 1;
+      t.desc_cycle = cycle;
+      slot_tb[t.slot] = t;
+      return;
+    end
     r = predict(t, hazard, why);
     if (hazard)
       bench_fault($sformatf("outcome of %s is not determined: %s", t.describe(), why));
@@ -466,14 +486,15 @@ module deseg_tb;
         fail($sformatf("%s: accepted TB reported rejected, status %h", t.describe(), word));
       if (!t.tb_crc_dontcare)
         expect_equal($sformatf("%s status TB_CRC_OK", t.describe()), word[4], t.expect_tb_crc_ok);
-      expect_equal($sformatf("%s status CB_CRC_FAILS", t.describe()), word[11:5], t.expect_cb_fails);
+      if (!t.cb_fails_dontcare)
+        expect_equal($sformatf("%s status CB_CRC_FAILS", t.describe()), word[11:5], t.expect_cb_fails);
       expect_equal($sformatf("%s status INDEX_ERROR", t.describe()), word[16], t.expect_index_error);
       expect_equal($sformatf("%s status LENGTH_ERROR", t.describe()), word[17], t.expect_length_error);
       t.observed_tb_crc_ok = word[4];
       exp_accepted_retired++;
       if (!word[4])
         exp_tb_crc_fail++;
-      exp_cb_crc_fail += t.expect_cb_fails;
+      exp_cb_crc_fail += t.cb_fails_dontcare ? int'(word[11:5]) : t.expect_cb_fails;
       exp_error += t.expect_error_cbs;
       tbs_checked++;
     end else begin
@@ -491,6 +512,19 @@ module deseg_tb;
     t.status_seen = 1;
     t.status_cycle = cycle;
     slot_tb[s] = null;
+
+    // a descriptor over this TB's words counts it only if it retired after edge 27
+    for (int x = 0; x < SLOTS; x++) begin
+      tb_model o = slot_tb[x];
+      if (o != null && o.reason == REASON_AT_RETIRE && o.overlaps(t)) begin
+        o.reason = (cycle - o.desc_cycle <= 28) ? 0 : 2;
+        if (o.reason != 0)
+          exp_reject++;
+        o.hold = 0;
+        $display("%s: taken at cycle %0d, overlapping %s whose status word came %0d cycles later, expected REASON %0d",
+                 o.describe(), o.desc_cycle, t.describe(), cycle - o.desc_cycle, o.reason);
+      end
+    end
   endfunction
 
   // read-out beats
@@ -632,9 +666,12 @@ module deseg_tb;
       j.stall_cycles++;
     if (accepted) begin
       last_dec_activity = cycle;
+      if (j.first_accept_cycle < 0)
+        j.first_accept_cycle = cycle;
       if (lane_beat[i] == j.last_beat || (j.mode == CB_LATE_LAST && !j.junk && lane_beat[i] == j.owner.beats_per_cb - 1))
         j.payload_done = 1;
       if (lane_beat[i] == j.last_beat) begin
+        lane_last_end[i] = cycle;
         job_finished(j, i);
         lane_job[i] = null;
         lane_idle_since[i] = cycle;
@@ -652,6 +689,7 @@ module deseg_tb;
         void'(lane_queue[i].pop_front());
       end else if (job_may_start(lane_queue[i][0], i)) begin
         j = lane_queue[i].pop_front();
+        j.previous_end = lane_last_end[i];
         j.lane = i;
         j.started = 1;
         j.first_valid_cycle = cycle;
@@ -692,21 +730,9 @@ module deseg_tb;
     end
   endtask
 
-  task automatic apply_core_reset();
+  // edge 0: the CBs in the lanes and every block of an accepted TB are dropped
+  task automatic drop_lanes_at_reset();
     cb_job kept[$];
-    for (int s = 0; s < SLOTS; s++) begin
-      if (slot_tb[s] != null)
-        slot_tb[s].dropped = 1;
-      slot_tb[s] = null;
-      foreach (busy_rejects[s][n])
-        busy_rejects[s][n].dropped = 1;
-      busy_rejects[s].delete();
-    end
-    if (ro_current != null) begin
-      ro_packets_cut++;
-      $display("[%0d] read-out of %s cut by the core reset after %0d beats", cycle, ro_current.describe(), ro_beat);
-      ro_current = null;
-    end
     for (int i = 0; i < LANES; i++) begin
       if (lane_job[i] != null)
         lane_job[i].dropped = 1;
@@ -721,6 +747,27 @@ module deseg_tb;
       lane_queue[i] = kept;
     end
     lane_enabled_known = '0;
+  endtask
+
+  // edge 1, after its status word and read-out beat: every TB and queued status word is gone
+  task automatic apply_core_reset();
+    for (int i = 0; i < LANES; i++)
+      foreach (lane_queue[i][n])
+        if (lane_queue[i][n].owner != null && lane_queue[i][n].owner.dropped)
+          lane_queue[i][n].dropped = 1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_tb[s] != null)
+        slot_tb[s].dropped = 1;
+      slot_tb[s] = null;
+      foreach (busy_rejects[s][n])
+        busy_rejects[s][n].dropped = 1;
+      busy_rejects[s].delete();
+    end
+    if (ro_current != null) begin
+      ro_packets_cut++;
+      $display("[%0d] read-out of %s cut by the core reset after %0d beats", cycle, ro_current.describe(), ro_beat);
+      ro_current = null;
+    end
     exp_accepted_retired = 0;
     exp_rejected_other = 0;
     exp_rejected_busy = 0;
@@ -732,21 +779,112 @@ module deseg_tb;
     exp_error = 0;
   endtask
 
+  // the second axi_clk edge after edge m + 20, at which the AXI readies rise
+  function automatic longint axi_rise_edge(longint last_low);
+    longint first = ((last_low + RESET_RISE) % 2 == axi_parity) ? last_low + RESET_RISE : last_low + RESET_RISE + 1;
+    return first + 2;
+  endfunction
+
+  // port levels from edge 0 of a core reset: desc_ready, sts_valid and ro_valid
+  // fall at edge 1, dec_ready at edge 2 and the AXI readies at the first axi_clk
+  // edge after edge 0; desc_ready and dec_ready rise at edge m + 21
+  function automatic void core_reset_checks(bit axi_edge, bit rst_sampled);
+    longint rise = reset_last_low + RESET_RISE;
+    longint axi_rise = axi_rise_edge(reset_last_low);
+    bit write_busy = 0;
+    bit read_busy = 0;
+    if (write_current != null)
+      write_busy = write_current.address_done || write_current.data_done;
+    if (read_current != null)
+      read_busy = read_current.address_done;
+    if (reset_step >= 2 && cycle <= rise) begin
+      if (seen_desc_ready !== 1'b0)
+        fail($sformatf("core reset (edge 0 at %0d): desc_ready %b at edge %0d, expected low", reset_edge, seen_desc_ready, reset_step));
+      if (seen_ro_valid !== 1'b0)
+        fail($sformatf("core reset (edge 0 at %0d): ro_valid %b at edge %0d, expected low", reset_edge, seen_ro_valid, reset_step));
+      if (seen_sts_valid !== 1'b0)
+        fail($sformatf("core reset (edge 0 at %0d): sts_valid %b at edge %0d, expected low", reset_edge, seen_sts_valid, reset_step));
+    end
+    if (reset_step >= 3 && cycle <= rise && seen_dec_ready !== 8'h00)
+      fail($sformatf("core reset (edge 0 at %0d): dec_ready %b at edge %0d, expected low", reset_edge, seen_dec_ready, reset_step));
+    if (rst_sampled && cycle == rise + 1) begin
+      if (seen_desc_ready !== 1'b1)
+        fail($sformatf("core reset (edge 0 at %0d, edge m at %0d): desc_ready %b at edge m + %0d, expected high",
+                       reset_edge, reset_last_low, seen_desc_ready, RESET_RISE + 1));
+      if (seen_dec_ready !== 8'hFF)
+        fail($sformatf("core reset (edge 0 at %0d, edge m at %0d): dec_ready %b at edge m + %0d, expected high",
+                       reset_edge, reset_last_low, seen_dec_ready, RESET_RISE + 1));
+    end
+    if (axi_edge && axi_fall_edge >= 0 && cycle > axi_fall_edge && cycle <= axi_rise
+        && {seen_awready, seen_wready, seen_arready} !== 3'b000)
+      fail($sformatf("core reset (edge 0 at %0d): AXI awready %b wready %b arready %b at edge %0d, expected low",
+                     reset_edge, seen_awready, seen_wready, seen_arready, reset_step));
+    if (axi_edge && rst_sampled && cycle == axi_rise + 2 && seen_bvalid !== 1'b1 && seen_rvalid !== 1'b1
+        && ((!write_busy && (seen_awready !== 1'b1 || seen_wready !== 1'b1)) || (!read_busy && seen_arready !== 1'b1)))
+      fail($sformatf("core reset (edge 0 at %0d, edge m at %0d): AXI awready %b wready %b arready %b at edge %0d, expected high",
+                     reset_edge, reset_last_low, seen_awready, seen_wready, seen_arready, reset_step));
+  endfunction
+
+  // A transaction with a transfer up to the first axi_clk edge after edge 0 of
+  // a core reset gets SLVERR, unless its response was presented by then.
+  function automatic void mark_reset_hit(axi_request r);
+    if (r == null)
+      return;
+    if (!r.finished() && (r.address_done || (r.write && r.data_done)) && r.response_cycle < 0)
+      r.reset_hit = 1;
+  endfunction
+
+  function automatic void check_reset_answer(axi_request r);
+    if (!r.reset_hit || !checks_armed)
+      return;
+    if (r.resp != RESP_SLVERR || (!r.write && r.rdata != 0))
+      fail($sformatf("%s of 0x%03h accepted before a core reset and answered at cycle %0d: response %0d data %h, expected SLVERR with data 0",
+                     r.write ? "write" : "read", r.addr, r.response_cycle, r.resp, r.rdata));
+  endfunction
+
+  function automatic bit axi_open_at_reset(axi_request r);
+    if (r == null)
+      return 0;
+    if (r.finished())
+      return 0;
+    return (r.address_done && r.address_cycle <= axi_reset_first)
+           || (r.write && r.data_done && r.data_cycle <= axi_reset_first);
+  endfunction
+
   // axi master and monitor, at each rising edge of axi_clk
   task automatic axi_step();
     bit reset_sampled = axi_rst_n;
+    int axi_reset_step;
+    bit quiet;
+
+    // AXI reset: edge a0 samples axi_rst_n low first; the readies and valids
+    // fall at a1, and the readies rise at the third edge after the last low one
+    if (!reset_sampled) begin
+      if (!axi_in_reset) begin
+        axi_in_reset = 1;
+        axi_reset_first = cycle;
+      end
+      axi_reset_last = cycle;
+    end
+    axi_reset_step = axi_in_reset ? int'((cycle - axi_reset_first) / 2) : -1;
+    quiet = axi_in_reset && axi_reset_step >= 2;
 
     // protocol checks on what the slave presented
     if (checks_armed) begin
-      if (axi_previous_rvalid && !axi_previous_rready && !axi_rst_low_previous)
+      if (axi_previous_rvalid && !axi_previous_rready && !quiet)
         if (seen_rvalid !== 1'b1 || {seen_rresp, seen_rdata} !== axi_previous_r)
           fail("s_axi_rvalid or its payload changed before the transfer");
-      if (axi_previous_bvalid && !axi_previous_bready && !axi_rst_low_previous)
+      if (axi_previous_bvalid && !axi_previous_bready && !quiet)
         if (seen_bvalid !== 1'b1 || seen_bresp !== axi_previous_b)
           fail("s_axi_bvalid or s_axi_bresp changed before the transfer");
-      if (axi_rst_low_previous) begin
-        if (seen_rvalid !== 1'b0 || seen_bvalid !== 1'b0)
-          fail($sformatf("AXI reset: s_axi_rvalid %b s_axi_bvalid %b, expected low", seen_rvalid, seen_bvalid));
+      if (quiet && cycle <= axi_reset_last + 6) begin
+        if ({seen_awready, seen_wready, seen_arready, seen_rvalid, seen_bvalid} !== 5'b00000)
+          fail($sformatf("AXI reset (a0 at %0d): awready %b wready %b arready %b rvalid %b bvalid %b at a%0d, expected low",
+                         axi_reset_first, seen_awready, seen_wready, seen_arready, seen_rvalid, seen_bvalid, axi_reset_step));
+      end else if (axi_in_reset && reset_sampled && cycle == axi_reset_last + 8 && !core_in_reset) begin
+        if ({seen_awready, seen_wready, seen_arready} !== 3'b111)
+          fail($sformatf("AXI reset (a0 at %0d, last low edge at %0d): awready %b wready %b arready %b, expected high",
+                         axi_reset_first, axi_reset_last, seen_awready, seen_wready, seen_arready));
       end else begin
         if (seen_rvalid === 1'b1 && axi_outstanding_reads == 0)
           fail($sformatf("s_axi_rvalid with no read outstanding (rdata %h rresp %0d)", seen_rdata, seen_rresp));
@@ -757,8 +895,8 @@ module deseg_tb;
       end
     end
 
-    // transfers at the edge
-    if (reset_sampled) begin
+    // transfers at the edge, a0 and a1 included
+    if (reset_sampled || axi_reset_step <= 1) begin
       if (s_axi_arvalid && seen_arready === 1'b1)
         axi_outstanding_reads++;
       if (s_axi_rvalid_taken())
@@ -786,6 +924,7 @@ module deseg_tb;
           w.completed = 1;
           w.done_cycle = cycle;
           write_current = null;
+          check_reset_answer(w);
         end
       end
       if (read_current != null) begin
@@ -802,13 +941,43 @@ module deseg_tb;
           r.completed = 1;
           r.done_cycle = cycle;
           read_current = null;
+          check_reset_answer(r);
         end
       end
-    end else begin
+    end
+
+    // A transaction with a transfer up to a0 is aborted: at a0 if it has no
+    // response out, else at a1 once that response is withdrawn. Transfers at
+    // a1 start a transaction that the slave serves after the reset.
+    if (axi_reset_step == 0 || axi_reset_step == 1) begin
+      if (axi_open_at_reset(write_current) && (axi_reset_step == 1 || write_current.response_cycle < 0)) begin
+        write_current.aborted = 1;
+        write_current = null;
+      end
+      if (axi_open_at_reset(read_current) && (axi_reset_step == 1 || read_current.response_cycle < 0)) begin
+        read_current.aborted = 1;
+        read_current = null;
+      end
+    end
+    if (axi_reset_step == 1) begin
       axi_outstanding_reads = 0;
       axi_aw_count = 0;
       axi_w_count = 0;
       axi_b_count = 0;
+      if (read_current != null && read_current.address_done)
+        axi_outstanding_reads = 1;
+      if (write_current != null && write_current.address_done)
+        axi_aw_count = 1;
+      if (write_current != null && write_current.data_done && write_current.write)
+        axi_w_count = 1;
+    end
+    if (axi_in_reset && reset_sampled && cycle >= axi_reset_last + 8)
+      axi_in_reset = 0;
+
+    // a core reset spoils what the slave has accepted by the edge after edge 0
+    if (core_in_reset && cycle == axi_fall_edge) begin
+      mark_reset_hit(write_current);
+      mark_reset_hit(read_current);
     end
     axi_previous_rvalid = (seen_rvalid === 1'b1);
     axi_previous_rready = s_axi_rready;
@@ -816,22 +985,13 @@ module deseg_tb;
     axi_previous_bvalid = (seen_bvalid === 1'b1);
     axi_previous_bready = s_axi_bready;
     axi_previous_b = seen_bresp;
-    axi_rst_low_previous = !reset_sampled;
 
-    // axi reset, synchronous to axi_clk; the master drops its transactions with it
+    // axi reset, synchronous to axi_clk
     if (axi_reset_request > 0) begin
       axi_rst_n = 1'b0;
       axi_reset_left = axi_reset_request;
       axi_reset_request = 0;
       axi_resets++;
-      if (write_current != null) begin
-        write_current.aborted = 1;
-        write_current = null;
-      end
-      if (read_current != null) begin
-        read_current.aborted = 1;
-        read_current = null;
-      end
     end else if (axi_reset_left > 0) begin
       axi_reset_left--;
       if (axi_reset_left == 0)
@@ -839,7 +999,7 @@ module deseg_tb;
     end
 
     // next transactions
-    if (axi_rst_n) begin
+    if (axi_in_reset ? (axi_rst_n && axi_reset_step >= 2) : 1'b1) begin
       if (write_current == null && write_queue.size() > 0) begin
         write_current = write_queue.pop_front();
         write_address_wait = write_current.address_delay;
@@ -900,6 +1060,8 @@ module deseg_tb;
   task automatic central_step();
     bit rst_sampled = rst_n;
     bit count_transfers;
+    bit count_outputs;
+    bit count_lanes;
     bit accepted;
     logic [7:0] now_dec_ready = dec_ready;
     logic now_desc_ready = desc_ready;
@@ -928,42 +1090,32 @@ module deseg_tb;
     end
 
     if (bench_started) begin
-      // core reset
+      // core reset: edge 0 samples rst_n low first, edge m last
       if (!rst_sampled) begin
         if (!core_in_reset) begin
           core_in_reset = 1;
           reset_edge = cycle;
+          axi_fall_edge = -1;
           core_resets++;
           ready_back_pending = 4'hF;
         end
-        if (check_low_until < cycle + 1)
-          check_low_until = cycle + 1;
-        if (check_low_until < reset_edge + RESET_STRETCH)
-          check_low_until = reset_edge + RESET_STRETCH;
+        reset_last_low = cycle;
       end
+      reset_step = core_in_reset ? int'(cycle - reset_edge) : -1;
+      if (axi_edge)
+        axi_parity = cycle % 2;
+      if (core_in_reset && axi_edge && cycle > reset_edge && axi_fall_edge < 0)
+        axi_fall_edge = cycle;
       if (trace_resets && reset_edge >= 0 && cycle >= reset_edge && cycle <= reset_edge + 30)
         $display("[%0d] reset +%0d: rst_n %b dec_ready %b desc_ready %b ro_valid %b sts_valid %b awready %b wready %b arready %b bvalid %b rvalid %b",
                  cycle, cycle - reset_edge, rst_sampled, seen_dec_ready, seen_desc_ready, seen_ro_valid, seen_sts_valid,
                  seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid);
-      if (checks_armed && core_in_reset && cycle > reset_edge && cycle <= check_low_until) begin
-        // the reset reaches the partitions through registers, so dec_ready
-        // may fall up to three cycles after the sampling edge
-        if (cycle > reset_edge + 3 && seen_dec_ready !== 8'h00)
-          fail($sformatf("core reset (edge %0d): dec_ready %b, expected low", reset_edge, seen_dec_ready));
-        if (seen_desc_ready !== 1'b0)
-          fail($sformatf("core reset (edge %0d): desc_ready %b, expected low", reset_edge, seen_desc_ready));
-        if (seen_ro_valid !== 1'b0)
-          fail($sformatf("core reset (edge %0d): ro_valid %b, expected low", reset_edge, seen_ro_valid));
-        if (seen_sts_valid !== 1'b0)
-          fail($sformatf("core reset (edge %0d): sts_valid %b, expected low", reset_edge, seen_sts_valid));
-        if (axi_edge && cycle >= reset_edge + AXI_READY_SETTLE
-            && {seen_awready, seen_wready, seen_arready} !== 3'b000)
-          fail($sformatf("core reset (edge %0d): AXI awready %b wready %b arready %b, expected low",
-                         reset_edge, seen_awready, seen_wready, seen_arready));
-      end
-      if (core_in_reset && cycle > check_low_until && rst_sampled)
+      if (checks_armed && core_in_reset)
+        core_reset_checks(axi_edge, rst_sampled);
+      if (core_in_reset && rst_sampled && cycle > reset_last_low + RESET_RISE + 1 && axi_edge
+          && cycle > axi_rise_edge(reset_last_low) + 2)
         core_in_reset = 0;
-      if (ready_back_pending != 0 && !core_in_reset) begin
+      if (ready_back_pending != 0 && rst_sampled && reset_step >= 2) begin
         if (ready_back_pending[0] && seen_desc_ready === 1'b1) begin
           ready_back_pending[0] = 0;
           ready_back_cycle[0] = cycle;
@@ -974,38 +1126,44 @@ module deseg_tb;
           ready_back_cycle[1] = cycle;
           $display("[%0d] dec_ready %b, %0d cycles after the reset edge", cycle, seen_dec_ready, cycle - reset_edge);
         end
-        if (ready_back_pending[2] && axi_edge && seen_awready === 1'b1) begin
+        if (ready_back_pending[2] && axi_edge && cycle > axi_fall_edge && seen_awready === 1'b1) begin
           ready_back_pending[2] = 0;
           ready_back_cycle[2] = cycle;
           $display("[%0d] s_axi_awready high %0d cycles after the reset edge", cycle, cycle - reset_edge);
         end
-        if (ready_back_pending[3] && axi_edge && seen_arready === 1'b1) begin
+        if (ready_back_pending[3] && axi_edge && cycle > axi_fall_edge && seen_arready === 1'b1) begin
           ready_back_pending[3] = 0;
           ready_back_cycle[3] = cycle;
           $display("[%0d] s_axi_arready high %0d cycles after the reset edge", cycle, cycle - reset_edge);
         end
       end
 
-      // no transfer is counted at an edge at which the core samples its reset
+      // Status words and read-out beats taken at edges 0 and 1 are delivered,
+      // descriptors taken there are dropped, and decoder beats up to edge 2 are
+      // dropped with the lanes' CBs. The power-up reset counts nothing.
       count_transfers = rst_sampled;
+      count_outputs = rst_sampled || (checks_armed && reset_step >= 0 && reset_step <= 1);
+      count_lanes = rst_sampled || (reset_step >= 0 && reset_step <= 2);
 
       if (checks_armed && !core_in_reset && $isunknown({seen_dec_ready, seen_desc_ready, seen_ro_valid, seen_sts_valid}))
         fail($sformatf("unknown handshake output: dec_ready %b desc_ready %b ro_valid %b sts_valid %b",
                        seen_dec_ready, seen_desc_ready, seen_ro_valid, seen_sts_valid));
 
       // status
-      if (checks_armed && previous_sts_valid && !previous_sts_ready && !rst_low_previous)
+      if (checks_armed && previous_sts_valid && !previous_sts_ready
+          && !(reset_step >= 2 && cycle <= reset_last_low + RESET_RISE + 1))
         if (seen_sts_valid !== 1'b1 || seen_sts_data !== previous_sts_data)
           fail($sformatf("sts_valid or sts_data changed before the transfer: %b %h, held %h",
                          seen_sts_valid, seen_sts_data, previous_sts_data));
-      if (count_transfers && seen_sts_valid === 1'b1 && sts_ready)
+      if (count_outputs && seen_sts_valid === 1'b1 && sts_ready)
         status_word(seen_sts_data);
       previous_sts_valid = (seen_sts_valid === 1'b1);
       previous_sts_ready = sts_ready;
       previous_sts_data = seen_sts_data;
 
       // read-out
-      if (checks_armed && previous_ro_valid && !previous_ro_ready && !rst_low_previous)
+      if (checks_armed && previous_ro_valid && !previous_ro_ready
+          && !(reset_step >= 2 && cycle <= reset_last_low + RESET_RISE + 1))
         if (seen_ro_valid !== 1'b1 || {seen_ro_data, seen_ro_tb, seen_ro_bytes, seen_ro_last} !== previous_ro)
           fail($sformatf("read-out beat changed before the transfer: valid %b tb %0d bytes %0d last %b",
                          seen_ro_valid, seen_ro_tb, seen_ro_bytes, seen_ro_last));
@@ -1015,7 +1173,7 @@ module deseg_tb;
         else if (seen_ro_valid !== 1'b1)
           ro_gaps++;
       end
-      if (count_transfers && seen_ro_valid === 1'b1 && ro_ready)
+      if (count_outputs && seen_ro_valid === 1'b1 && ro_ready)
         readout_beat();
       previous_ro_valid = (seen_ro_valid === 1'b1);
       previous_ro_ready = ro_ready;
@@ -1032,8 +1190,13 @@ module deseg_tb;
       end else
         desc_low_streak = 0;
       sts_ready_streak = sts_ready ? sts_ready_streak + 1 : 0;
-      accepted = count_transfers && desc_valid && seen_desc_ready === 1'b1;
-      if (accepted) begin
+      accepted = desc_valid && seen_desc_ready === 1'b1;
+      if (accepted && reset_step >= 0 && reset_step <= 1) begin
+        $display("[%0d] %s taken at reset edge %0d, dropped", cycle, desc_current.describe(), reset_step);
+        desc_current.dropped = 1;
+        reset_desc_dropped.push_back(desc_current);
+        desc_current = null;
+      end else if (accepted) begin
         desc_transfer(desc_current);
         desc_current = null;
       end
@@ -1044,7 +1207,7 @@ module deseg_tb;
 
       // lanes
       for (int i = 0; i < LANES; i++) begin
-        lane_step(i, count_transfers);
+        lane_step(i, count_lanes);
         if (dec_valid[i])
           last_dec_activity = cycle;
       end
@@ -1052,16 +1215,17 @@ module deseg_tb;
         if (lane_isolated[i] && lane_job[i] != null && !others_quiet(i))
           lane_isolated[i] = 0;
 
-      if (!rst_sampled && reset_edge == cycle)
+      if (reset_step == 0)
+        drop_lanes_at_reset();
+      if (reset_step == 1)
         apply_core_reset();
-      rst_low_previous = !rst_sampled;
 
       if (axi_edge)
         axi_step();
     end
 
-    // drive
-    if (desc_current != null) begin
+    // drive; no descriptor meets the first two edges of the power-up reset
+    if (desc_current != null && (checks_armed || !bench_started || (core_in_reset && cycle >= reset_edge + 1))) begin
       desc_valid = 1'b1;
       desc_data = desc_current.descriptor();
     end else begin
@@ -1069,6 +1233,9 @@ module deseg_tb;
       desc_data = random_word();
     end
     ro_ready = !ro_hold && ($urandom_range(99, 0) < ro_ready_percent);
+    if (ro_last_held != null && ro_current == ro_last_held && ro_beat == ro_last_held.readout_beats - 1
+        && cycle < ro_last_release)
+      ro_ready = 1'b0;
     sts_ready = !sts_hold && ($urandom_range(99, 0) < sts_ready_percent);
     if (core_reset_request > 0) begin
       rst_n = 1'b0;
@@ -1122,6 +1289,15 @@ module deseg_tb;
     axi_request request = new(1'b0, addr, '0, '0, address_delay, 0, response_delay);
     read_queue.push_back(request);
     return request;
+  endfunction
+
+  // lets a transaction held with response_delay -1 take its response
+  function automatic void axi_release(axi_request r);
+    r.response_delay = 0;
+    if (r == read_current)
+      read_response_wait = 0;
+    if (r == write_current)
+      write_response_wait = 0;
   endfunction
 
   task automatic axi_wait(axi_request request);
@@ -1817,6 +1993,121 @@ module deseg_tb;
     finish_test();
   endtask
 
+  // Transfers on every port around edge 0 of a core reset: two of three
+  // queued status words, two read-out beats, a descriptor at edge 0 or 1,
+  // decoder beats in mid-CB on every lane, and AXI accesses accepted at the
+  // edge that drops the readies or answered before the reset.
+  task automatic reset_edge_cases();
+    tb_model holder;
+    tb_model readout_tb;
+    tb_model lanes_tb;
+    tb_model dropped_desc;
+    tb_model busy[$];
+    axi_request held;
+    axi_request late_write;
+    axi_request late_read;
+    int delivered;
+    for (int variant = 0; variant < 4; variant++) begin
+      int pulse = (variant % 2 == 0) ? 1 : 4;
+      bit desc_at_edge1 = (variant == 1 || variant == 2);
+      bit axi_edge0 = (variant >= 2);
+
+      // three slot-busy status words held in the queue
+      holder = make_tb(2, 2, K_MAX, K_MAX, 6000, 1'b0);
+      queue_desc(holder);
+      while (!holder.desc_sent)
+        @(posedge clk);
+      wait_cycles(40);
+      sts_hold = 1;
+      busy.delete();
+      for (int n = 0; n < 3; n++) begin
+        tb_model t = make_tb(2, 1, 200, 200, 7000, 1'b0);
+        send_tb(t, 0, 1, 1);
+        busy.push_back(t);
+      end
+
+      // a complete TB whose read-out waits
+      ro_hold = 1;
+      readout_tb = make_tb(3, 1, 2000, 2000, 5000, 1'b0);
+      send_tb(readout_tb, 7, 1);
+      while (!(busy[2].desc_sent && readout_tb.all_jobs_done()))
+        @(posedge clk);
+      wait_cycles(60);
+
+      // CBs in mid-flight on every lane
+      lanes_tb = make_tb(4, 8, K_MAX, K_MAX, 1000, 1'b0);
+      send_tb(lanes_tb);
+      while (!(lanes_tb.all_jobs_started() && lane_beat[0] > 20))
+        @(posedge clk);
+      wait_cycles(40);
+
+      // an AXI response presented and held, or two accesses that meet the falling readies
+      held = null;
+      if (variant == 1)
+        held = axi_read_start(ADDR_ID, 0, -1);
+      if (variant == 2)
+        held = axi_write_start(ADDR_CTRL, 32'h0000_00FF, 4'hF, 0, 0, -1);
+      if (held != null)
+        while (held.response_cycle < 0)
+          @(posedge clk);
+      if (axi_clk != axi_edge0)
+        @(posedge clk);
+
+      // edge 0 is the next clk edge
+      dropped_desc = make_tb(5, 1, 500, 500, 3000, 1'b0);
+      if (desc_at_edge1)
+        dropped_desc.not_before = int'(cycle) + 2;
+      queue_desc(dropped_desc);
+      late_write = null;
+      late_read = null;
+      if (held == null) begin
+        late_write = axi_write_start(ADDR_CTRL, 32'h0000_00FF);
+        late_read = axi_read_start(ADDR_ID);
+      end
+      core_reset_request = pulse;
+      sts_hold = 0;
+      ro_hold = 0;
+      wait_cycles(3);
+      if (dropped_desc.desc_sent || !dropped_desc.dropped)
+        fail($sformatf("reset case %0d: descriptor meant for edge %0d was not taken there", variant, desc_at_edge1));
+      delivered = 0;
+      foreach (busy[n])
+        if (busy[n].status_seen)
+          delivered++;
+      if (delivered != 2)
+        fail($sformatf("reset case %0d: %0d status words taken at edges 0 and 1, expected 2", variant, delivered));
+      if (readout_tb.readout_count != 2)
+        fail($sformatf("reset case %0d: %0d read-out beats taken at edges 0 and 1, expected 2", variant,
+                       readout_tb.readout_count));
+      while (core_reset_left > 0 || core_in_reset)
+        @(posedge clk);
+      if (late_write != null) begin
+        axi_wait(late_write);
+        axi_wait(late_read);
+        $display("reset case %0d: write accepted at %0d, read at %0d, readies fell after edge %0d", variant,
+                 late_write.address_cycle, late_read.address_cycle, axi_fall_edge);
+        if (!late_write.reset_hit || !late_read.reset_hit)
+          fail($sformatf("reset case %0d: an idle AXI slave took no access at the first axi_clk edge after edge 0", variant));
+      end else begin
+        axi_release(held);
+        axi_wait(held);
+        if (!held.completed || held.resp != RESP_OKAY || (!held.write && held.rdata != ID_VALUE))
+          fail($sformatf("reset case %0d: response presented before the core reset: completed %0d response %0d data %h, expected OKAY",
+                         variant, held.completed, held.resp, held.rdata));
+      end
+      axi_expect(ADDR_CTRL, 32'h0, 32'h0000_00FF, "CTRL after the core reset");
+
+      // the same slots and words again
+      enable_lanes(8'hFF);
+      readout_tb = make_tb(3, 1, 2000, 2000, 5000, 1'b0);
+      send_tb(readout_tb, 7, 1);
+      lanes_tb = make_tb(4, 8, K_MAX, K_MAX, 1000, 1'b0);
+      send_tb(lanes_tb);
+      wait_quiet("TBs after a core reset with transfers at its first edges");
+      check_counters($sformatf("after reset case %0d", variant));
+    end
+  endtask
+
   task automatic test_core_reset();
     tb_model cut_readout;
     tb_model cut_blocks[2];
@@ -1863,9 +2154,6 @@ module deseg_tb;
     else if (read.resp == RESP_OKAY) begin
       if (read.rdata != ID_VALUE)
         fail($sformatf("read of ID in flight at the core reset returned OKAY with %h", read.rdata));
-      if (read.response_cycle > reset_edge + 1)
-        fail_at_end($sformatf("read taken at cycle %0d before the core reset (edge %0d) answered OKAY at cycle %0d, expected SLVERR",
-                       read.address_cycle, reset_edge, read.response_cycle));
     end else if (read.resp != RESP_SLVERR)
       fail($sformatf("read in flight at the core reset: rresp %0d", read.resp));
     if (!write.completed || write.resp != RESP_OKAY)
@@ -1906,7 +2194,72 @@ module deseg_tb;
     enable_lanes(8'hFF);
     wait_quiet("TB after the short reset");
     check_counters("after the short core reset");
+
+    // transfers on every port in the first edges of a core reset
+    reset_edge_cases();
     finish_test();
+  endtask
+
+  // Transfers around the first two axi_clk edges of an AXI reset, with the core
+  // idle: a CTRL write passed to the core at a0 takes effect without a response,
+  // one taken at a0 is aborted and has none, one taken at a1 is served after the
+  // reset, and a held response released for a0 or a1 is delivered.
+  task automatic axi_reset_edge_cases();
+    axi_request write;
+    axi_request held;
+
+    // address and data taken at the edge before a0, passed to the core at a0
+    write = axi_write_start(ADDR_CTRL, 32'h0000_003C);
+    while (!s_axi_awvalid)
+      @(posedge clk);
+    axi_reset_request = 1;
+    while (!write.finished())
+      @(posedge clk);
+    wait_cycles(20);
+    if (write.address_cycle != axi_reset_first - 2 || write.data_cycle != axi_reset_first - 2 || !write.aborted)
+      fail($sformatf("CTRL write presented for the edge before a0 (cycle %0d): address taken at %0d, data at %0d, aborted %0d",
+                     axi_reset_first - 2, write.address_cycle, write.data_cycle, write.aborted));
+    axi_expect(ADDR_CTRL, 32'h0000_003C, 32'h0000_00FF, "CTRL after a write passed to the core at a0");
+
+    // taken at a0: aborted, no effect
+    write = axi_write_start(ADDR_CTRL, 32'h0000_000F);
+    axi_reset_request = 1;
+    while (!write.finished())
+      @(posedge clk);
+    wait_cycles(20);
+    if (write.address_cycle != axi_reset_first || write.data_cycle != axi_reset_first || !write.aborted)
+      fail($sformatf("CTRL write presented for a0 (cycle %0d): address taken at %0d, data at %0d, aborted %0d",
+                     axi_reset_first, write.address_cycle, write.data_cycle, write.aborted));
+    axi_expect(ADDR_CTRL, 32'h0000_003C, 32'h0000_00FF, "CTRL after a write taken at a0");
+
+    // taken at a1: served after the reset
+    write = axi_write_start(ADDR_CTRL, 32'h0000_00F0, 4'hF, 2, 2, 0);
+    axi_reset_request = 1;
+    axi_wait(write);
+    if (write.address_cycle != axi_reset_first + 2 || write.data_cycle != axi_reset_first + 2 || !write.completed
+        || write.resp != RESP_OKAY)
+      fail($sformatf("CTRL write presented for a1 (cycle %0d): address taken at %0d, data at %0d, completed %0d response %0d",
+                     axi_reset_first + 2, write.address_cycle, write.data_cycle, write.completed, write.resp));
+    axi_expect(ADDR_CTRL, 32'h0000_00F0, 32'h0000_00FF, "CTRL after a write taken at a1");
+
+    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+      held = axi_read_start(ADDR_ID, 0, -1);
+      while (held.response_cycle < 0)
+        @(posedge clk);
+      wait_cycles(4);
+      axi_reset_request = 2;
+      if (edge_index == 1)
+        while (axi_rst_n)
+          @(posedge clk);
+      axi_release(held);
+      axi_wait(held);
+      if (!held.completed || held.resp != RESP_OKAY || held.rdata != ID_VALUE
+          || held.done_cycle != axi_reset_first + 2 * edge_index)
+        fail($sformatf("read response released for a%0d: completed %0d at cycle %0d (a0 at %0d), response %0d data %h",
+                       edge_index, held.completed, held.done_cycle, axi_reset_first, held.resp, held.rdata));
+      wait_cycles(20);
+    end
+    enable_lanes(8'hFF);
   endtask
 
   task automatic test_axi_reset();
@@ -1970,6 +2323,8 @@ module deseg_tb;
     // a reset while idle, then a read and a write together in the first cycle
     wait_cycles(50);
     axi_reset_request = 4;
+    while (!axi_in_reset)
+      @(posedge clk);
     first = axi_read_start(ADDR_CTRL);
     second = axi_write_start(12'h040, 32'hFFFF_FFFF);
     axi_wait(first);
@@ -1985,6 +2340,9 @@ module deseg_tb;
     wait_quiet("traffic across the AXI resets", 300000);
     check_counters("after the AXI resets");
     axi_expect(ADDR_CTRL, 32'h0000_00FF, 32'h0000_00FF, "CTRL after the AXI resets");
+
+    // transfers at the first two edges of an AXI reset
+    axi_reset_edge_cases();
     finish_test();
   endtask
 
@@ -2132,6 +2490,45 @@ module deseg_tb;
     finish_test();
   endtask
 
+  // a descriptor over the words of a TB whose last read-out beat is held, the
+  // beat released 16 to 32 cycles after the descriptor's transfer
+  task automatic overlap_cases();
+    tb_model old_tb;
+    tb_model next_tb;
+    int accepted = 0;
+    int rejected = 0;
+    for (int delay = 16; delay <= 32; delay++) begin
+      old_tb = make_tb(0, 1, 1000, 1000, 100, 1'b0);
+      send_tb(old_tb, delay % LANES, 1);
+      ro_last_held = old_tb;
+      ro_last_release = max_cycles;
+      while (!(ro_current == old_tb && ro_beat == old_tb.readout_beats - 1))
+        @(posedge clk);
+      wait_cycles(10);
+      next_tb = make_tb(1, 1, 500, 500, 105, 1'b0);
+      next_tb.hold = 1;
+      queue_job((delay + 4) % LANES, next_tb.make_job(0));
+      next_tb.derive();
+      queue_desc(next_tb, REASON_AT_RETIRE);
+      while (!next_tb.desc_sent)
+        @(posedge clk);
+      ro_last_release = next_tb.desc_cycle + delay - 1;
+      wait_quiet("descriptor over a retiring TB");
+      ro_last_held = null;
+      if (old_tb.readout_done_cycle - next_tb.desc_cycle != delay)
+        bench_fault($sformatf("last read-out beat meant %0d cycles after the descriptor came after %0d", delay,
+                              old_tb.readout_done_cycle - next_tb.desc_cycle));
+      if (next_tb.reason == 0)
+        accepted++;
+      else
+        rejected++;
+    end
+    $display("descriptors over a retiring TB: %0d accepted, %0d rejected", accepted, rejected);
+    if (accepted == 0 || rejected == 0)
+      bench_fault("the overlap cases did not reach both sides of edge 27");
+    check_counters("after descriptors over retiring TBs");
+  endtask
+
   task automatic test_review();
     tb_model t;
     tb_model first;
@@ -2233,6 +2630,9 @@ module deseg_tb;
     queue_job(1, j);
     queue_desc(t);
     wait_quiet("blocks ahead of their descriptor");
+
+    // overlap with a TB that retires while the descriptor is checked
+    overlap_cases();
     finish_test();
   endtask
 
@@ -2456,6 +2856,76 @@ module deseg_tb;
     end
   endtask
 
+  // back-to-back CBs on all eight lanes: TBs one after the other in the window,
+  // lane i sending blocks i, i + 8 and so on of each TB, the read-out held
+  task automatic lane_rate_case(int c, int tbs, int kprime, int k, bit full_rate, string what);
+    tb_model batch[$];
+    tb_model t;
+    cb_job j;
+    int base = 2000;
+    int stalls[LANES];
+    int gaps = 0;
+    longint start;
+    ro_hold = 1;
+    for (int n = 0; n < tbs; n++) begin
+      t = make_tb(n, c, kprime, k, base, 1'b0);
+      base += t.words;
+      for (int r = 0; r < c; r++) begin
+        j = t.make_job(r);
+        j.not_before = max_cycles;
+        queue_job((r + (c == 1 ? n : 0)) % LANES, j);
+      end
+      queue_desc(t);
+      batch.push_back(t);
+    end
+    while (!batch[tbs - 1].desc_sent)
+      @(posedge clk);
+    wait_cycles(34);
+    start = cycle + 2;
+    foreach (batch[n])
+      foreach (batch[n].jobs[r])
+        batch[n].jobs[r].not_before = start;
+    foreach (batch[n])
+      while (!batch[n].all_jobs_done())
+        @(posedge clk);
+    ro_hold = 0;
+    foreach (stalls[i])
+      stalls[i] = 0;
+    foreach (batch[n])
+      foreach (batch[n].jobs[r]) begin
+        j = batch[n].jobs[r];
+        stalls[j.lane] += j.stall_cycles;
+        if (j.first_valid_cycle != start && j.first_valid_cycle != j.previous_end)
+          gaps++;
+      end
+    $display("%s: dec_ready low for %0d %0d %0d %0d %0d %0d %0d %0d cycles on lanes 0 to 7", what,
+             stalls[0], stalls[1], stalls[2], stalls[3], stalls[4], stalls[5], stalls[6], stalls[7]);
+    if (gaps != 0)
+      bench_fault($sformatf("%s: %0d blocks did not follow the previous one on their lane at once", what, gaps));
+    foreach (stalls[i]) begin
+      if (full_rate && stalls[i] != 0)
+        fail($sformatf("%s: lane %0d held dec_ready low for %0d cycles, expected a beat every cycle", what, i, stalls[i]));
+      if (!full_rate && stalls[i] == 0)
+        fail($sformatf("%s: lane %0d never held dec_ready low, expected it to wait behind blocks shorter than 21 beats",
+                       what, i));
+    end
+    wait_quiet(what);
+  endtask
+
+  task automatic lane_rate_cases();
+    // C = 64 and 21 beats (P = 1,216, K = 1,281), the smallest that keeps every lane at full rate
+    lane_rate_case(64, 3, 1240, 1281, 1'b1, "C = 64, 21-beat blocks");
+
+    // one beat less, so that each block waits for the CRC power of the one before; the
+    // lanes' input buffers hide the first waits, so the run needs three TBs to show them
+    lane_rate_case(64, 3, 1240, 1280, 1'b0, "C = 64, 20-beat blocks");
+
+    // C = 1, two TBs per lane, of one beat and of three
+    lane_rate_case(1, 16, 64, 64, 1'b1, "C = 1, one-beat blocks");
+    lane_rate_case(1, 16, 192, 192, 1'b1, "C = 1, three-beat blocks");
+    check_counters("after the lane rate cases");
+  endtask
+
   task automatic test_contention();
     tb_model t;
     tb_model carry_tb;
@@ -2586,9 +3056,6 @@ module deseg_tb;
         if (!request.completed)
           fail($sformatf("%s taken %0d cycles before the core reset was never answered", kind ? "write" : "read", distance));
         else if (request.resp == RESP_OKAY) begin
-          if (request.response_cycle > reset_edge + 1)
-            fail($sformatf("%s taken at cycle %0d before the core reset (edge %0d) answered OKAY at cycle %0d, expected SLVERR",
-                           kind ? "write" : "read", request.address_cycle, reset_edge, request.response_cycle));
           if (kind == 0 && request.rdata != ID_VALUE)
             fail($sformatf("read of ID answered OKAY across the core reset with %h", request.rdata));
         end else if (request.resp != RESP_SLVERR)
@@ -2601,6 +3068,10 @@ module deseg_tb;
         axi_expect(ADDR_CTRL, 32'h0, 32'h0000_00FF, "CTRL after the core reset");
       end
     end
+
+    // every lane at full rate with blocks of 21 beats or more, and waiting below
+    enable_lanes(8'hFF);
+    lane_rate_cases();
     finish_test();
   endtask
 
@@ -2707,6 +3178,61 @@ module deseg_tb;
       endcase
       check_counters($sformatf("after repeat %0d", n));
     end
+
+    // a repeat whose first beat is taken four or six edges ahead of the edge that
+    // takes the TB's last read-out beat, on an idle lane, sets INDEX_ERROR
+    for (int n = 0; n < 2; n++) begin
+      int lead = 4 + 2 * n;
+      first = plain_tb(4, 5000 + 200 * n, 0);
+      ro_last_held = first;
+      ro_last_release = max_cycles;
+      while (!(ro_current == first && ro_beat == first.readout_beats - 1))
+        @(posedge clk);
+      wait_cycles(30);
+      repeat_job = first.make_repeat_job(2, 1'b0);
+      queue_job(7, repeat_job);
+      first.derive();
+      while (repeat_job.first_valid_cycle < 0)
+        @(posedge clk);
+      ro_last_release = repeat_job.first_valid_cycle + lead;
+      wait_quiet("repeat just ahead of the last read-out beat");
+      ro_last_held = null;
+      $display("repeat taken from edge %0d, last read-out beat at edge %0d", repeat_job.first_accept_cycle,
+               first.readout_done_cycle);
+      if (first.readout_done_cycle - repeat_job.first_accept_cycle != lead)
+        bench_fault($sformatf("repeat meant %0d edges ahead of the last read-out beat came %0d edges ahead", lead,
+                              first.readout_done_cycle - repeat_job.first_accept_cycle));
+      check_counters($sformatf("after a repeat %0d edges ahead of the last read-out beat", lead));
+    end
+
+    // a repeat after the TB has retired waits for the slot's next descriptor
+    // and is then block r of the new TB, whose own block r becomes the repeat
+    for (int n = 0; n < 2; n++) begin
+      cb_job stale;
+      slot = 5 + n;
+      base = 6000 + 300 * n;
+      first = plain_tb(slot, base, n);
+      while (!first.status_seen)
+        @(posedge clk);
+      same_slot = make_tb(slot, REPEAT_C, REPEAT_KPRIME, REPEAT_K, base + 100 * n, 1'b0);
+      stale = same_slot.make_job(1 + n);
+      for (int b = 0; b < same_slot.beats_per_cb; b++)
+        stale.beats[b] = first.sent[1 + n].word(b);
+      stale.early = 1;
+      queue_job(6, stale);
+      wait_cycles(60);
+      if (stale.first_valid_cycle < 0 || stale.done)
+        bench_fault("the block after its TB retired was not held back");
+      same_slot.not_before = int'(cycle);
+      for (int r = 0; r < REPEAT_C; r++) begin
+        repeat_job = same_slot.make_job(r);
+        repeat_job.wait_cycles = 40;
+        queue_job(r, repeat_job);
+      end
+      queue_desc(same_slot);
+      wait_quiet("repeat after the TB retired");
+      check_counters($sformatf("after a repeat behind a retired TB, case %0d", n));
+    end
     finish_test();
   endtask
 
@@ -2731,6 +3257,7 @@ module deseg_tb;
     void'($urandom(seed));
     for (int i = 0; i < LANES; i++) begin
       lane_idle_since[i] = 0;
+      lane_last_end[i] = -1;
       lane_beat[i] = 0;
       lane_gap[i] = 0;
       lane_isolated[i] = 0;
