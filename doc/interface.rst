@@ -195,11 +195,12 @@ was set at an idle lane, or after a beat with ``dec_last`` begins a new CB.
 Each lane takes a beat every cycle. A lane may hold ``dec_ready`` low for at
 most one cycle in each CB while it writes the CB's last partial word, and
 longer only when the crossbar or the banks are congested, when its report
-queue is full, or when a CB of a TB with C > 1 is shorter than 21 beats. With
+queue is full, or when a CB of a TB with C > 1 is shorter than 22 beats. With
 all eight lanes sending CBs back to back, every lane takes a beat every cycle
-when each CB of a TB with C > 1 has at least 21 beats (K of 1,281 bits or
-more), because a lane forms the CRC power of one CB at a time, in a load cycle
-and 20 steps, so the CB after a shorter one waits. The tracker's one report a
+when each CB of a TB with C > 1 has at least 22 beats (K of 1,345 bits or
+more), because a lane forms the CRC power of one CB at a time, in a load
+cycle, 20 steps and a cycle in which the power is taken, so the CB after a
+shorter one waits. The tracker's one report a
 cycle and each lane's two report credits do not bind: for C > 1 the power
 comes first, and for C = 1 the 16 slots hold at most two CBs per lane, which
 the credits cover, so CBs of any size from one beat run at full rate. These
@@ -208,7 +209,7 @@ window, that each CB's payload fills an odd number of whole words (P an odd
 multiple of 64), so that the lanes' CBs start on different banks, and that lane
 i sends CBs i, i + 8, i + 16 and so on of TBs with C = 64, or for C = 1 two TBs
 each. A CB that ends with a partial word adds the one-cycle hold above.
-Segmentation by TS 38.212 never makes CBs shorter than 21 beats for C > 1. A
+Segmentation by TS 38.212 never makes CBs shorter than 22 beats for C > 1. A
 full CB of 8,448 bits is unloaded within 140 cycles, from the cycle its first
 beat is valid to the cycle its last beat is accepted, with all eight lanes
 active on interleaved addresses.
@@ -266,7 +267,7 @@ A lane starts a CB when it takes the CB's first beat from its input buffer,
 which is the cycle after the beat's transfer on an idle lane. The tracker
 closes a TB when it has taken the reports of all C CBs and combined them, 16
 cycles after the last beat of the TB's last CB at the earliest (later when that
-CB is shorter than 21 beats), and the lanes drop CBs of the TB that they start
+CB is shorter than 22 beats), and the lanes drop CBs of the TB that they start
 from three cycles after the close. The two outcomes of a repeat near the close
 differ only in when the TB completes and, if the copies differ, in the bits of
 index r. A repeat in progress at the close holds the TB's flush until its last

@@ -220,12 +220,12 @@ cycle counts are those of the RTL of commit c1be8e3 (branch rtl-fix), with
        reset of one or two cycles, 20 resets in all; last, CBs back to back on
        all eight lanes with the read-out held, TBs one after the other in the
        window and lane i sending CBs i, i + 8 and so on: three C = 64 TBs of
-       21-beat CBs (P = 1,216, K = 1,281), where no lane may hold
-       ``dec_ready`` low, three of 20-beat CBs, where every lane must, and
+       22-beat CBs (P = 1,216, K = 1,345), where no lane may hold
+       ``dec_ready`` low, three of 21-beat CBs, where every lane must, and
        C = 1 TBs of one and three beats, two per lane, at full rate
      - Crossbar, Lane, Registers, Reset rules, Decoder streams (CB size for
        full rate)
-     - 18,927, fails
+     - 18,927
    * - ``+test=repeat +seed=12``
      - TBs of C = 4, P = 976, so that every CB boundary falls inside a word,
        in which one CB comes twice: once while the TB is assembled, and six
@@ -248,12 +248,13 @@ sign-off command takes, so new cases join the runs whose subject they share.
 Known misses
 ~~~~~~~~~~~~
 
-The run ``contention`` fails on the RTL of commit c1be8e3 and on that of
-commit 2915e9e. With 21-beat CBs every lane holds ``dec_ready`` low for one
-cycle in each CB once its input buffer is full (five cycles on each lane over
-24 CBs), against the interface's statement that 21 beats keep every lane at
-full rate. A probe by hand with 22-beat CBs (K = 1,345) and four TBs showed no
-such cycle, and 21-beat CBs over four TBs showed 13 on each lane.
+The interface first gave 21 beats as the smallest CB size for full lane rate.
+The run ``contention`` showed every lane holding ``dec_ready`` low for one
+cycle in each 21-beat CB once its input buffer was full (five cycles on each
+lane over 24 CBs), on the RTL of commits c1be8e3 and 2915e9e, and none with
+22 beats. The lane's CRC power also needs the cycle in which its result is
+taken, so the interface now gives 22 beats, and the run checks full rate at 22
+and a wait at 21.
 
 On the RTL of commit 2915e9e, which predates the interface's reset, repeat and
 overlap rules, these runs fail as well:

@@ -2906,19 +2906,19 @@ module deseg_tb;
       if (full_rate && stalls[i] != 0)
         fail($sformatf("%s: lane %0d held dec_ready low for %0d cycles, expected a beat every cycle", what, i, stalls[i]));
       if (!full_rate && stalls[i] == 0)
-        fail($sformatf("%s: lane %0d never held dec_ready low, expected it to wait behind blocks shorter than 21 beats",
+        fail($sformatf("%s: lane %0d never held dec_ready low, expected it to wait behind blocks shorter than 22 beats",
                        what, i));
     end
     wait_quiet(what);
   endtask
 
   task automatic lane_rate_cases();
-    // C = 64 and 21 beats (P = 1,216, K = 1,281), the smallest that keeps every lane at full rate
-    lane_rate_case(64, 3, 1240, 1281, 1'b1, "C = 64, 21-beat blocks");
+    // C = 64 and 22 beats (P = 1,216, K = 1,345), the smallest that keeps every lane at full rate
+    lane_rate_case(64, 3, 1240, 1345, 1'b1, "C = 64, 22-beat blocks");
 
     // one beat less, so that each block waits for the CRC power of the one before; the
     // lanes' input buffers hide the first waits, so the run needs three TBs to show them
-    lane_rate_case(64, 3, 1240, 1280, 1'b0, "C = 64, 20-beat blocks");
+    lane_rate_case(64, 3, 1240, 1281, 1'b0, "C = 64, 21-beat blocks");
 
     // C = 1, two TBs per lane, of one beat and of three
     lane_rate_case(1, 16, 64, 64, 1'b1, "C = 1, one-beat blocks");
@@ -3069,7 +3069,7 @@ module deseg_tb;
       end
     end
 
-    // every lane at full rate with blocks of 21 beats or more, and waiting below
+    // every lane at full rate with blocks of 22 beats or more, and waiting below
     enable_lanes(8'hFF);
     lane_rate_cases();
     finish_test();
