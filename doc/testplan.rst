@@ -225,7 +225,7 @@ cycle counts are those of the RTL of commit c1be8e3 (branch rtl-fix), with
        C = 1 TBs of one and three beats, two per lane, at full rate
      - Crossbar, Lane, Registers, Reset rules, Decoder streams (CB size for
        full rate)
-     - 18,927
+     - 18,947
    * - ``+test=repeat +seed=12``
      - TBs of C = 4, P = 976, so that every CB boundary falls inside a word,
        in which one CB comes twice: once while the TB is assembled, and six
