@@ -270,7 +270,10 @@ proc repair_margins {setup_margin hold_margin} {
   }
 }
 
-set setup_margin 4
+# The slew repair on the new wire loads put single buffers on two long
+# decoder wires of the top, which took their setup from +45 to +7 ps while
+# the 4 ps margin left them alone, so setup is repaired to 20 ps.
+set setup_margin 20
 set hold_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_design
