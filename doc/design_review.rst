@@ -5,7 +5,9 @@ The plan was reviewed by reading it against the requirements alone: ordinary
 operation, limits, errors and mode changes, and budgets. Each case below was
 worked step by step through the plan, and the plan was then fixed. DR1 to DR10
 come from the review of the first plan, and R1 to R6 from a second review of
-the changed plan. The last column names the bench run or the run that covers
+the changed plan. R7 to R9 are faults found after RTL freeze, from the list of
+known weaknesses and from the top's sign-off report, each worked through the
+plan as a concrete case before its fix. The last column names the bench run or the run that covers
 the fix.
 
 .. list-table::
@@ -155,3 +157,33 @@ the fix.
        stage and the AXI slave see it together and words and credits in flight
        are dropped everywhere.
      - core_reset with a one-cycle pulse
+   * - R7
+     - high
+     - C = 2, boundaries not word aligned. Both CBs accepted, the flush issued,
+       then lane 3 repeats CB 0. Its halves reach the banks after the flush and
+       wait in the merge tables. The TB retires, a new TB takes the slot, and
+       its flush writes the stale halves into its own region (8 wrong bits).
+     - The tracker closes a slot once every CB is accepted, the lanes drop CBs
+       of a closed slot, and the flush waits until every CB of the slot that
+       a lane had started has been granted and reported. A repeat is written
+       only inside its own TB, before the close.
+     - repeat
+   * - R8
+     - medium
+     - The ``rst_n`` port gated the AXI slave's handshakes and the partitions'
+       reset register directly, so the port fanned out into both clock
+       domains, and its path into the AXI read data was the top's worst at
+       sign-off (+4.6 ps, run r12).
+     - Each reset port loads one register, and every use comes from the
+       registered copy. The interface gives each port's behaviour from the
+       sampling edge on.
+     - core_reset, axi_reset, run r14
+   * - R9
+     - low
+     - A descriptor whose overlap scan passed a slot in the cycles before that
+       slot's TB retired was rejected for overlap with a TB that no longer
+       held the region.
+     - The scan records which slots overlap, and only those still holding a
+       TB when the descriptor is decided reject it.
+     - overlap
+
