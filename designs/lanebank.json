@@ -70,6 +70,7 @@
       "+test=registers +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
+      "+test=contention +seed=11",
       "+test=repeat +seed=12"
     ]
   },
