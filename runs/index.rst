@@ -180,3 +180,33 @@ gives its cause, fix and figures.
      - n/a
      - n/a
      - `r13 cost of the kit update <r13_kit_cost.rst>`_
+   * - r14
+     - deseg
+     - trial of the top's hold repair from r12's placement, flow timing
+     - +40.2
+     - 0
+     - +14.5 (FF)
+     - 0
+     - n/a
+     - n/a
+     - `r14 RTL changes after freeze <r14_rtl_after_freeze.rst>`_
+   * - r15
+     - lanebank
+     - sign-off groups logic, timing, layout, decks; all passed
+     - +41.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 2,799 (cells)
+     - `r15 base re-closure <r15_base_reclosure.rst>`_
+   * - r15
+     - deseg
+     - sign-off groups logic, timing, layout
+     - +49.1
+     - 0
+     - +6.1 (FF)
+     - 0
+     - not run
+     - 9,718 (top cells)
+     - `r15 base re-closure <r15_base_reclosure.rst>`_
