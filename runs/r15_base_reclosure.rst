@@ -93,7 +93,7 @@ Sign-off groups, run 4
      - 9,718.1 µm²
    * - DRC, LVS
      - 0 judged markers, pass
-     - LVS pass; DRC not run
+     - LVS pass; DRC 0 judged markers in the clean run below
    * - static IR drop
      - 0.16%
      - not judged, see below
@@ -119,13 +119,36 @@ FF hold of +6.1 ps on the AXI read-data outputs is 0.5 ps short of its 6.6 ps
 margin; the flow's own timing read +15.8 ps at FF, so its repair rounds did
 not see it.
 
+Clean make signoff
+------------------
+
+``make signoff`` ran from a clean clone of commit 279df25 with 8 threads. It
+rebuilt both levels to GDS and gave the same figures as the runs above::
+
+    SIGNOFF PASS lanebank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  record       13 of 16 items passed, 0 s
+    SIGNOFF FAIL deseg (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's record check compared the run with run r12's figures in
+``runs/signoff.csv``: setup +49.1 against +4.6 ps, 36,664 against 35,301
+synthesized cells and 9,718.1 against 9,344.2 µm² of cells. Every other check
+passed, among them DRC (0 judged markers, 345,802 in the rules that stock
+blocks break), LVS, gate-level simulation, the partitions' levels check, IR
+drop 0.99% from the bump feed points and power 231.0 mW on the workload. The
+figures must be recorded from a whole run of the top before it can give
+SIGNOFF PASS. The own checks then gave scan shift PASS through all 18 chains
+(50,877 flip-flops), the four-state reset PASS, flat timing PASS (+39.5 ps,
++37.4 ps, +9.2 ps) and the targets 10 of 11 (port-register skew at the top,
+31.1 ps), and every self-test failed its bad input as it should. The whole run
+took 1 h 41 min and ended with a failure status for those two misses.
+
 Not checked here
 ----------------
 
 The top's partial runs were made with an output folder that had no partition
 report beside it, so their power (12.4 mW) and IR drop (0.35%) leave out the
 partitions' own power, and are not results; r12 gave 230.9 mW and 0.99%.
-The top's deck group did not complete in these runs. The figures are on the
+The figures are on the
 base kit's extraction rules; the ECO's runs on this base gave, in the flow's
 timing on the updated rules, +25.3 ps setup and +9.4 ps hold in the partition
 and +14.9 ps and +15.9 ps at the top, with no banned instance left and 0.00%
