@@ -61,3 +61,72 @@ proc trim_hold_buffers {setup_target hold_margin} {
   }
   puts "hold buffers on [llength $paths] paths below $setup_target ps: $resized made BUFx2, $kept kept"
 }
+
+# hold at the AXI outputs
+# An output's budget counts from a register's clock pin, and the router's
+# timer credits the 80 ps skew window of axi_clk on the way to that pin as
+# common clock, where sign-off does not. Each port whose hold less that
+# window falls below the margin gets the regular threshold on the buffers and
+# inverters of its path, which keeps their footprint and routes, and a
+# regular BUFx2 in front of the port where that is not enough.
+proc output_hold {port window} {
+  set paths [find_timing_paths -to $port -path_delay min -scenes FF]
+  if {![llength $paths]} {
+    error "no hold path to [get_full_name $port]"
+  }
+  set path [lindex $paths 0]
+  return [list [expr {[get_property $path slack] - $window}] $path]
+}
+
+proc worst_output_hold {ports window} {
+  set worst 1e9
+  foreach port $ports {
+    set worst [expr {min($worst, [lindex [output_hold $port $window] 0])}]
+  }
+  return $worst
+}
+
+proc delay_output_port {name} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $name] getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "no driver on port $name"
+  }
+  set index 0
+  while {[$block findInst ${name}_hold_$index] ne "NULL"} {
+    incr index
+  }
+  regsub -all {[][]} ${name}_hold_$index _ base
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $base]
+  set net [odb::dbNet_create $block ${base}_in]
+  $driver disconnect
+  $driver connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+proc slow_output_ports {ports window margin} {
+  set swapped 0
+  set delayed 0
+  foreach port $ports {
+    lassign [output_hold $port $window] slack path
+    if {$slack >= $margin} continue
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [get_property $pin instance]
+      if {[regexp {^((BUF|INV)[^_]*_ASAP7_75t_)(L|SL)$} [get_property $inst ref_name] -> stem]} {
+        replace_cell $inst ${stem}R
+        incr swapped
+      }
+    }
+    if {[lindex [output_hold $port $window] 0] < $margin} {
+      delay_output_port [get_full_name $port]
+      incr delayed
+    }
+  }
+  puts [format "output hold less the %.0f ps window: %d cells made regular, %d ports delayed" $window $swapped $delayed]
+}

@@ -29,6 +29,8 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 set hold_margin 5
 repair_hold $hold_margin
+set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+slow_output_ports $axi_outputs 80 12
 
 # setup margin for the kit update
 # The update's wire capacitance costs a top endpoint up to 22.8 ps, and one
@@ -75,13 +77,15 @@ report_stage detailed
 for {set round 1} {$round <= 3} {incr round} {
   set setup [corner_slack SS max]
   set hold [corner_slack FF min]
-  puts "extracted round $round: setup $setup ps at SS, hold $hold ps at FF"
-  if {$setup >= 40 && $hold >= 7} break
+  set output_hold [worst_output_hold $axi_outputs 80]
+  puts "extracted round $round: setup $setup ps at SS, hold $hold ps at FF, $output_hold ps at the AXI outputs"
+  if {$setup >= 40 && $hold >= 7 && $output_hold >= 8} break
   global_route -start_incremental
   if {$setup < 40} {
     repair_timing -setup -setup_margin $setup_target -repair_tns 100
   }
   repair_hold 10
+  slow_output_ports $axi_outputs 80 12
   detailed_placement
   global_route -end_incremental
   global_connect
