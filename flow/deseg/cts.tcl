@@ -80,8 +80,11 @@ puts [format "axi_clk delayed by %d buffers: mean arrival %.1f ps against %.1f p
 # The tree builder balances a partition by the late clock-tree figure of its
 # model, the arrival at its latest register, so its registers are clocked on
 # average half the model's spread (late minus early figure) before the
-# top's. A chain of tree buffers ahead of each partition's clock pin delays
-# it by that much at the slow corner.
+# top's, and its port registers, which are among its first, earlier still.
+# The builder also leaves the partitions' pins up to 25 ps apart. Each pin
+# is delayed to one arrival at the slow corner, the pins' mean plus half
+# the spread, by a chain of tree buffers, each of which then takes the
+# threshold that lands the pin nearest that arrival.
 proc clock_tree_figure {lib kind} {
   set channel [open $lib]
   set text [read $channel]
@@ -92,6 +95,11 @@ proc clock_tree_figure {lib kind} {
   }
   return $value
 }
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+set partitions {}
+set pin_target 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
@@ -100,16 +108,29 @@ foreach inst [$block getInsts] {
     error "no slow-corner model of [$master getName]"
   }
   set spread [expr {[clock_tree_figure $lib max] - [clock_tree_figure $lib min]}]
+  set start [pin_arrival [$inst getName]/clk]
+  set pin_target [expr {$pin_target + $start + $spread / 2}]
+  lappend partitions $inst $start
+}
+if {![llength $partitions]} {
+  error "no partition on the clock tree"
+}
+set pin_target [expr {$pin_target / ([llength $partitions] / 2)}]
+set chain_flavours {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+foreach {inst start} $partitions {
   set pin [$inst findITerm clk]
   set name [$inst getName]/clk
-  set start [get_property [get_pins $name] arrival_max_rise]
-  set delay 0.0
+  set arrival $start
   set step 0.0
-  set stages 0
-  while {$spread / 2 - $delay > $step / 2} {
+  set chain {}
+  while {$pin_target - $arrival > $step / 2} {
+    if {[llength $chain] == 10} {
+      error "$name arrives at $arrival ps, short of $pin_target ps, after 10 buffers"
+    }
+    set stage [llength $chain]
     set net [$pin getNet]
-    set buffer [odb::dbInst_create $block $chain_cell [$inst getName]_clock_delay_$stages]
-    set out [odb::dbNet_create $block [$inst getName]_clock_delay_${stages}_out]
+    set buffer [odb::dbInst_create $block $chain_cell [$inst getName]_clock_delay_$stage]
+    set out [odb::dbNet_create $block [$inst getName]_clock_delay_${stage}_out]
     $out setSigType CLOCK
     $pin disconnect
     [$buffer findITerm A] connect $net
@@ -119,15 +140,25 @@ foreach inst [$block getInsts] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
-    set before $delay
-    set delay [expr {[get_property [get_pins $name] arrival_max_rise] - $start}]
-    set step [expr {$delay - $before}]
-    incr stages
-    if {$stages == 10} {
-      error "$name is delayed only $delay ps of [expr {$spread / 2}] after $stages buffers"
-    }
+    set before $arrival
+    set arrival [pin_arrival $name]
+    set step [expr {$arrival - $before}]
+    lappend chain [$buffer getName]
   }
-  puts [format "%s delayed by %d buffers, %.1f ps, for a model spread of %.1f ps" $name $stages $delay $spread]
+  foreach buffer $chain {
+    set best {}
+    foreach flavour $chain_flavours {
+      replace_cell [get_cells $buffer] $flavour
+      set miss [expr {abs($pin_target - [pin_arrival $name])}]
+      if {![llength $best] || $miss < [lindex $best 1]} {
+        set best [list $flavour $miss]
+      }
+    }
+    replace_cell [get_cells $buffer] [lindex $best 0]
+  }
+  set arrival [pin_arrival $name]
+  puts [format "%s delayed by %d buffers (%s), %.1f ps to %.1f ps against %.1f ps" $name [llength $chain] \
+    [join [lmap buffer $chain {get_property [get_cells $buffer] ref_name}] " "] [expr {$arrival - $start}] $arrival $pin_target]
 }
 
 detailed_placement
