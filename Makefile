@@ -464,15 +464,20 @@ ci-early: $(B)/lanebank/place/place.odb $(B)/deseg/synth/netlist.v views-laneban
 include flow/checks/checks.mk
 include flow/eco/eco.mk
 
-# every level to GDS, the sign-off command on each level, the partition
-# first, and the project's own checks. It runs outside CI, goes on past a
-# failing part, and passes only with SIGNOFF PASS at every level.
+# every level to GDS, base and ECO, the sign-off command on the four
+# configurations, the partitions first, and the project's own checks on
+# both layouts. It runs outside CI, goes on past a failing part, and passes
+# only with SIGNOFF PASS everywhere.
+SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix -eco,$(LEVELS))
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory all || status=1; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(B)/signoff/$$level | tee $(B)/signoff-$$level.log; \
-	  tail -1 $(B)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) --no-print-directory eco eco-check || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out $(B)/signoff/$$config | tee $(B)/signoff-$$config.log; \
+	  tail -1 $(B)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k checks checks-selftest || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-selftest eco-check-selftest || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

@@ -43,6 +43,7 @@ name = "lanebank"
 lef = "$root/lanebank/views/lanebank.lef"
 gds = "$root/lanebank/final/final.gds"
 lib = { SS = "$root/lanebank/views/lanebank_SS.lib", TT = "$root/lanebank/views/lanebank_TT.lib", FF = "$root/lanebank/views/lanebank_FF.lib" }
+report = "build/signoff/lanebank-eco/report.json"
 
 [[mode]]
 name = "func"

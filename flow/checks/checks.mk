@@ -181,6 +181,7 @@ flat-timing-selftest: $(FLAT)/$(FLAT_TOP).SS.txt
 # each level once the clock tree is built.
 TARGETS_DIR := $(CHECKS)/targets
 INSERTION_LIMIT_PS ?=
+TARGET_REPORTS ?= $(B)/signoff-*/report.json $(B)/signoff-*/*/report.json $(foreach level,$(LEVELS),$(B)/signoff/$(level)/report.json)
 port_clock_summaries = $(if $(filter 1,$(call clock_tree,$(1))),$(foreach corner,SS FF,$(FLAT)/$(1).$(corner).txt))
 targets_arguments = \
   $(foreach level,$(LEVELS),--slvt $(level)=$(call check_netlist,$(level))) \
@@ -188,7 +189,7 @@ targets_arguments = \
   $(foreach level,$(LEVELS),--port-clocks $(level)=$(subst $(space),$(comma),$(call port_clock_summaries,$(level)))) \
   $(if $(INSERTION_LIMIT_PS),--insertion-limit-ps $(INSERTION_LIMIT_PS)) \
   $(foreach level,$(LEVELS),--ir $(level)=signoff/$(level).limits.toml) \
-  --reports '$(B)/signoff-*/report.json' --reports '$(B)/signoff-*/*/report.json' --reports '$(B)/signoff/*/report.json'
+  $(foreach pattern,$(TARGET_REPORTS),--reports '$(pattern)')
 
 targets: $(foreach level,$(LEVELS),$(call port_clock_summaries,$(level)))
 	@mkdir -p $(TARGETS_DIR)

@@ -143,3 +143,23 @@ eco-check-selftest:
 	    cat $$log; echo "the ECO check passed a bad input ($$name)"; exit 1; fi; \
 	  grep -m1 "$${entry#*:}" $$log || { cat $$log; echo "the ECO check failed for another reason ($$name)"; exit 1; }; \
 	done
+
+# own checks on the ECO'd layouts
+# The ECO keeps the base's floorplan and scan chains, so the checks read
+# the base's copies beside the ECO'd netlists, parasitics and views, and
+# the drop figures of the ECO'd levels' own sign-off runs.
+ECO_SIGNOFF ?= build/signoff
+eco_check_copies = $(foreach level,$(LEVELS),$(ECO_ROOT)/$(level)/floorplan/floorplan.def $(ECO_ROOT)/$(level)/place/scan_chains.txt)
+
+$(ECO_ROOT)/%/floorplan/floorplan.def: $(ECO_BASE)/%/floorplan/floorplan.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_ROOT)/%/place/scan_chains.txt: $(ECO_BASE)/%/place/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco-checks
+eco-checks: $(eco_check_copies)
+	@$(MAKE) --no-print-directory -k B=$(ECO_ROOT) \
+	  TARGET_REPORTS='$(foreach level,$(LEVELS),$(ECO_SIGNOFF)/$(level)-eco/report.json)' checks
