@@ -467,15 +467,17 @@ include flow/eco/eco.mk
 # every level to GDS, base and ECO, the sign-off command on the four
 # configurations, the partitions first, and the project's own checks on
 # both layouts. It runs outside CI, goes on past a failing part, and passes
-# only with SIGNOFF PASS everywhere.
+# only with SIGNOFF PASS everywhere. SIGNOFF_FLAGS=--release applies the
+# release bars.
 SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix -eco,$(LEVELS))
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory all || status=1; \
 	$(MAKE) --no-print-directory eco eco-check || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --out $(B)/signoff/$$config | tee $(B)/signoff-$$config.log; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$$config | tee $(B)/signoff-$$config.log; \
 	  tail -1 $(B)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks checks-selftest eco-check-selftest || status=1; \

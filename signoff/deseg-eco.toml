@@ -30,9 +30,15 @@ name = "FF"
 rcx = "build/kit-eco/rcx_patterns.rules"
 
 [frozen]
-start = "build/deseg/final/final.odb"
+start = "build/deseg/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the kit update is an ECO on the signed-off top, whose ports and pins the modem's layout is built on"
+
+# changed cells against the base, the banned-cell swaps included, as a share
+# of the synthesized cells; reported only at the top
+[[goal]]
+figure = "eco_changed_pct"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100 / synth_cells"
 
 [[macro]]
 name = "fakeram_256x64"

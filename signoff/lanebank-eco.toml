@@ -25,9 +25,16 @@ name = "FF"
 rcx = "build/kit-eco/rcx_patterns.rules"
 
 [frozen]
-start = "build/lanebank/final/final.odb"
+start = "build/lanebank/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the kit update is an ECO on the signed-off partition, whose pins the top's layout and views are built on"
+
+# changed cells against the base, the banned-cell swaps included, as a share
+# of the synthesized cells; the ECO's own limit leaves the swaps out
+[[goal]]
+figure = "eco_changed_pct"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100 / synth_cells"
+max = 6
 
 [[macro]]
 name = "fakeram_256x64"
