@@ -463,6 +463,7 @@ ci-early: $(B)/lanebank/place/place.odb $(B)/deseg/synth/netlist.v views-laneban
 # the project's own sign-off scripts
 include flow/checks/checks.mk
 include flow/eco/eco.mk
+include flow/checks/proofs.mk
 
 # every level to GDS, the sign-off command on each level, the partition
 # first, and the project's own checks. It runs outside CI, goes on past a
