@@ -16,7 +16,7 @@ proof_shared_acknowledge_reset := reset_ctrl
 proof_depth_acknowledge_reset := 16
 
 proof_patch_offset_gate := tests/cases/mutant_offset_gate_open.patch
-proof_bad_offset_gate := tests/cases/selftest_previous_gate_open.patch
+proof_bad_offset_gate := tests/cases/selftest_offset_gate_late.patch
 proof_top_offset_gate := offset_gate_pair
 proof_mutated_offset_gate := lane_realign
 proof_units_offset_gate := lane_strip lane_realign
