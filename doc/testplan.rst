@@ -356,6 +356,58 @@ Not checked
 * Scan: ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not
   looked at.
 
+Mutants
+-------
+
+Two survivors of the sign-off command's mutant check change no port of the
+top, so no bench run can catch them, and each has a proof instead. ``make
+mutant-proofs`` patches a copy of the RTL with the mutant, starts the original
+and the mutated copy from one power-up state, any state, and proves by
+k-induction that they agree at the mutated unit's ports under all inputs. The
+prover is SymbiYosys with yosys-smtbmc and Yices, and its depth counts half
+cycles of ``clk``. ``make mutant-proofs-selftest`` runs the same proofs on a
+change that the ports do show, and passes only on a counterexample.
+
+Mutant 25 of the top removes the core reset of the register block's
+acknowledge register. The proof takes the reset controller once and the AXI
+slave with the register block twice, and states that the AXI outputs and CTRL
+agree from the sixth ``clk`` edge on. Its main lemma is the argument of the
+reset edge tables: the slave drops a request at the first ``axi_clk`` edge
+after edge 0 of a core reset, and the register block first samples its reset
+low at edge 3. It assumes that each rising edge of ``axi_clk`` meets one of
+every two rising edges of ``clk``, either one, as the section "Clocks and
+resets" of the document "Henfield-DESEG interface" gives, that both resets are
+low over the first four ``clk`` edges, which that section allows, and that
+``scan_en`` is 0, as its section "Scan" gives for functional mode. Every other input is free in each
+half cycle, later resets included, and the core's events and SLOTS are inputs
+too. The proof passed at depth 16 in 7 seconds. Its self-test removes the core
+reset of CTRL, and the proof fails on the ports.
+
+Mutant 12 of the partition holds open the clock gate of the lane realigner's
+offset registers. The proof takes the strip stage and the realigner twice,
+since the strip reads the realigner's shift back, and states that the strip's
+outputs, ``power_start`` and ``word_valid`` always agree, the exponent with
+``power_start``, and the word with ``word_valid``. As the RTL reads, the word
+can differ while it is not valid, before the first block after a reset and
+after a dropped CB, whose address and slot the mutant takes up, and the lane's
+output register passes them on to ``lw_addr`` and ``lw_slot``. At the top the crossbar's lane FIFO stores an entry only with
+``lw_valid``, and the TB tracker reads ``lw_slot`` and ``lw_last`` only with
+it. That last step was read in the RTL and is not proved. The proof assumes
+``scan_en`` 0 and ``rst_n`` low over the first two edges, and lets every other
+input of the two units change once a cycle, at the falling edge. It passed at
+depth 12 in 186 seconds. Its self-test loads the offset registers on every
+token but the first of a block, so that the first word of a block takes the
+previous block's offset, and the proof fails on ``power_start`` and the word.
+
+The clock gates are the cell model in ``sim/``, read as written: a latch that is
+open while the clock is low. Since the prover steps each phase of the clock, a
+gated flip-flop takes an edge exactly when the enable was high through the low
+phase before it. The cell behaves so when the enable meets its setup time,
+which timing sign-off checks. The team's equivalence checker, in its mode for
+designs compared after a reset, gave no answer on the register path within
+300 seconds. It took the two clocks as unrelated and has no setting for their
+ratio, so the open tools stand in for it here.
+
 Running
 -------
 
