@@ -243,18 +243,21 @@ module acknowledge_reset_pair (
                              mutant_axil_regs.u_registers.g_counter[4].lower_full,
                              mutant_axil_regs.u_registers.g_counter[4].u_gate.u_cell.enable_latch});
       if (original_axil_regs.u_slave.aw_held)
-        held_address: assert (original_axil_regs.u_slave.aw_address == mutant_axil_regs.u_slave.aw_address);
+        write_address: assert (original_axil_regs.u_slave.aw_address == mutant_axil_regs.u_slave.aw_address);
       if (original_axil_regs.u_slave.ar_held)
         read_address: assert (original_axil_regs.u_slave.ar_address == mutant_axil_regs.u_slave.ar_address);
       if (original_axil_regs.u_slave.w_held || (original_axil_regs.u_slave.request && original_axil_regs.u_slave.request_write))
-        held_data: assert ({original_axil_regs.u_slave.request_data, original_axil_regs.u_slave.request_strobe} == {mutant_axil_regs.u_slave.request_data, mutant_axil_regs.u_slave.request_strobe});
+        write_data: assert ({original_axil_regs.u_slave.request_data, original_axil_regs.u_slave.request_strobe}
+                            == {mutant_axil_regs.u_slave.request_data, mutant_axil_regs.u_slave.request_strobe});
       if (original_axil_regs.u_slave.request)
-        request_fields: assert ({original_axil_regs.u_slave.request_write, original_axil_regs.u_slave.request_address} == {mutant_axil_regs.u_slave.request_write, mutant_axil_regs.u_slave.request_address});
+        request_fields: assert ({original_axil_regs.u_slave.request_write, original_axil_regs.u_slave.request_address}
+                                == {mutant_axil_regs.u_slave.request_write, mutant_axil_regs.u_slave.request_address});
       if (original_axil_regs.u_slave.request && original_axil_regs.u_registers.acknowledge && !original_axil_regs.u_slave.request_write)
         answer: assert (original_axil_regs.u_registers.answer_data == mutant_axil_regs.u_registers.answer_data);
     end
   end
 
+  // ports
   always_comb begin
     if (settled)
       same_ports: assert (original_ports == mutant_ports);
