@@ -397,7 +397,8 @@ it. That last step was read in the RTL and is not proved. The proof assumes
 input of the two units change once a cycle, at the falling edge. It passed at
 depth 12 in 186 seconds. Its self-test loads the offset registers on every
 token but the first of a block, so that the first word of a block takes the
-previous block's offset, and the proof fails on ``power_start`` and the word.
+previous block's offset, and the proof fails on ``power_start`` or the word,
+whichever the counterexample reaches first.
 
 The clock gates are the cell model in ``sim/``, read as written: a latch that is
 open while the clock is low. Since the prover steps each phase of the clock, a
