@@ -481,6 +481,6 @@ signoff:
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$$config | tee $(B)/signoff-$$config.log; \
 	  tail -1 $(B)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k checks checks-selftest eco-check-selftest || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-selftest eco-check-selftest kit-eco-selftest mutant-proofs mutant-proofs-selftest || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

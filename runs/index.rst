@@ -210,3 +210,13 @@ gives its cause, fix and figures.
      - not run
      - 9,718 (top cells)
      - `r15 base re-closure <r15_base_reclosure.rst>`_
+   * - r16
+     - deseg
+     - sign-off groups logic, timing, layout; all passed
+     - +49.0
+     - 0
+     - +13.0 (FF)
+     - 0
+     - not run
+     - see record
+     - `r16 top outputs and partition pins <r16_top_outputs_and_partition_pins.rst>`_
