@@ -218,5 +218,25 @@ gives its cause, fix and figures.
      - +13.0 (FF)
      - 0
      - not run
-     - see record
+     - 9,736 (top cells)
      - `r16 top outputs and partition pins <r16_top_outputs_and_partition_pins.rst>`_
+   * - r17
+     - lanebank-eco
+     - kit-update ECO, whole sign-off, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 2,799 (cells)
+     - `r17 kit-update ECO <r17_kit_update_eco.rst>`_
+   * - r17
+     - deseg-eco
+     - kit-update ECO, sign-off groups logic, timing, layout
+     - +24.2
+     - 0
+     - +14.5 (FF)
+     - 0
+     - not run
+     - 9,736 (top cells)
+     - `r17 kit-update ECO <r17_kit_update_eco.rst>`_
