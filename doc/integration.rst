@@ -166,8 +166,8 @@ from the layout by ``flow/deseg/bumps.tcl``.
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 0.8% inside a partition and 2.2% from the bumps to the
 partitions' pins and the top's cells. Each SRAM counts as 3 mW. The
-partition's drop is 0.16% (run r15), and the top's was 0.99% from the bump
-feed points in run r12, the last whole run of the top.
+partition's drop is 0.16% (run r15), and the top's 0.99% from the bump feed
+points (run r16).
 
 Scan
 ----

@@ -827,9 +827,13 @@ buffers as the trees, so the two clocks stay matched at FF.
 The tree builder balances each partition by its model's late clock-tree
 figure, the arrival at its latest register, which would clock the
 partition's registers on average half the model's spread (late minus early
-figure, 51.9 ps at SS) ahead of the top's. One tree buffer ahead of each
-partition's clock pin makes up that half, and flat timing then finds the
-port registers of both levels within 10.9 ps of their mean at SS.
+figure, 74.6 ps at SS) ahead of the top's, and it leaves the partitions' pins
+up to 25 ps apart. A chain of one to three tree buffers ahead of each
+partition's clock pin delays every pin to one arrival at SS, the pins' mean
+plus half the spread, and each buffer of the chain takes the threshold (SLVT,
+LVT or RVT) that lands its pin nearest that arrival. Flat timing then finds
+the port registers of both levels within 20.5 ps of their mean at SS (run
+r16).
 
 Scan
 ----
