@@ -163,3 +163,12 @@ $(ECO_ROOT)/%/place/scan_chains.txt: $(ECO_BASE)/%/place/scan_chains.txt
 eco-checks: $(eco_check_copies)
 	@$(MAKE) --no-print-directory -k B=$(ECO_ROOT) \
 	  TARGET_REPORTS='$(foreach level,$(LEVELS),$(ECO_SIGNOFF)/$(level)-eco/report.json)' checks
+
+# the README's picture of the ECO'd top, drawn like the base's
+doc-images: doc/images/deseg_eco_routed.png
+
+doc/images/%_eco_routed.png: $(ECO_ROOT)/%/final/final.def flow/common/image.tcl
+	@DEF_FILE=$< IMAGE_FILE=$@ IMAGE_HEIGHT=480 HIDE_LAYERS='M8 V8 M9' \
+	  CELL_LEFS='$(CELL_LEFS) $(call eco_block_lefs,$*)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(ECO_ROOT)/$*/image_doc.log 2>&1 \
+	  || { tail -20 $(ECO_ROOT)/$*/image_doc.log; exit 1; }
