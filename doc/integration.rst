@@ -167,7 +167,7 @@ The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 0.8% inside a partition and 2.2% from the bumps to the
 partitions' pins and the top's cells. Each SRAM counts as 3 mW. The
 partition's drop is 0.16% (run r15), and the top's 0.99% from the bump feed
-points (run r16).
+points (run r16). The ECO'd design drops the same, 0.16% and 0.99% (run r18).
 
 Scan
 ----

@@ -392,7 +392,15 @@ can differ while it is not valid, before the first block after a reset and
 after a dropped CB, whose address and slot the mutant takes up, and the lane's
 output register passes them on to ``lw_addr`` and ``lw_slot``. At the top the crossbar's lane FIFO stores an entry only with
 ``lw_valid``, and the TB tracker reads ``lw_slot`` and ``lw_last`` only with
-it. That last step was read in the RTL and is not proved. The proof assumes
+it. That last step was read in the RTL and is not proved. Two attempts at it
+did not finish. A pair of the crossbar and the tracker, one copy fed the
+lane words zeroed while not valid, with every register of the two copies
+equal as the induction lemma, did not finish within its limit of 30
+minutes, and split into one pair for each unit it had not passed the base
+case at the first step after reset when it was stopped. Yosys's structural
+equivalence of the crossbar alone, with every clock gate and flip-flop
+modelled on the global clock, left 1,656 points to induction, which had not
+ended after 15 minutes. The proof assumes
 ``scan_en`` 0 and ``rst_n`` low over the first two edges, and lets every other
 input of the two units change once a cycle, at the falling edge. It passed at
 depth 12 in 186 seconds. Its self-test loads the offset registers on every

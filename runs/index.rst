@@ -240,3 +240,43 @@ gives its cause, fix and figures.
      - not run
      - 9,736 (top cells)
      - `r17 kit-update ECO <r17_kit_update_eco.rst>`_
+   * - r18
+     - lanebank
+     - clean ``make signoff``, release bars, SIGNOFF PASS
+     - +41.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 2,799 (cells)
+     - `r18 release sign-off <r18_release_signoff.rst>`_
+   * - r18
+     - deseg
+     - clean ``make signoff``, release bars, SIGNOFF PASS
+     - +49.0
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 9,736 (top cells)
+     - `r18 release sign-off <r18_release_signoff.rst>`_
+   * - r18
+     - lanebank-eco
+     - clean ``make signoff``, release bars, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 2,799 (cells)
+     - `r18 release sign-off <r18_release_signoff.rst>`_
+   * - r18
+     - deseg-eco
+     - clean ``make signoff``, release bars, SIGNOFF PASS
+     - +24.2
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 9,736 (top cells)
+     - `r18 release sign-off <r18_release_signoff.rst>`_
