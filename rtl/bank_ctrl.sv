@@ -104,6 +104,7 @@ module bank_ctrl #(
 
   // sram ports
   logic [3:0]       sram_enable;
+  logic [3:0]       sram_clock_enable;
   logic [3:0]       sram_write;
   logic [7:0]       sram_address   [4];
   logic [63:0]      sram_read_data [4];
@@ -220,6 +221,7 @@ module bank_ctrl #(
       write_use[t]    = (rmw_valid || write_now || rmw_start) && (write_row[1:0] == 2'(t));
       read_grant[t]   = read_head_valid && (read_head_row[1:0] == 2'(t)) && !write_use[t];
       sram_enable[t]  = write_use[t] || read_grant[t];
+      sram_clock_enable[t] = write_use[t] || read_grant[t];
       sram_write[t]   = (rmw_valid || write_now) && (write_row[1:0] == 2'(t));
       sram_address[t] = read_grant[t] ? read_head_row[9:2] : write_row[9:2];
     end
@@ -228,39 +230,47 @@ module bank_ctrl #(
   assign read_issue = |read_grant;
 
   sram_1rw u_sram0 (
-    .clk        (clk),
-    .enable     (sram_enable[0]),
-    .write      (sram_write[0]),
-    .address    (sram_address[0]),
-    .write_data (write_data),
-    .read_data  (sram_read_data[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (sram_clock_enable[0]),
+    .enable       (sram_enable[0]),
+    .write        (sram_write[0]),
+    .address      (sram_address[0]),
+    .write_data   (write_data),
+    .read_data    (sram_read_data[0])
   );
 
   sram_1rw u_sram1 (
-    .clk        (clk),
-    .enable     (sram_enable[1]),
-    .write      (sram_write[1]),
-    .address    (sram_address[1]),
-    .write_data (write_data),
-    .read_data  (sram_read_data[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (sram_clock_enable[1]),
+    .enable       (sram_enable[1]),
+    .write        (sram_write[1]),
+    .address      (sram_address[1]),
+    .write_data   (write_data),
+    .read_data    (sram_read_data[1])
   );
 
   sram_1rw u_sram2 (
-    .clk        (clk),
-    .enable     (sram_enable[2]),
-    .write      (sram_write[2]),
-    .address    (sram_address[2]),
-    .write_data (write_data),
-    .read_data  (sram_read_data[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (sram_clock_enable[2]),
+    .enable       (sram_enable[2]),
+    .write        (sram_write[2]),
+    .address      (sram_address[2]),
+    .write_data   (write_data),
+    .read_data    (sram_read_data[2])
   );
 
   sram_1rw u_sram3 (
-    .clk        (clk),
-    .enable     (sram_enable[3]),
-    .write      (sram_write[3]),
-    .address    (sram_address[3]),
-    .write_data (write_data),
-    .read_data  (sram_read_data[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (sram_clock_enable[3]),
+    .enable       (sram_enable[3]),
+    .write        (sram_write[3]),
+    .address      (sram_address[3]),
+    .write_data   (write_data),
+    .read_data    (sram_read_data[3])
   );
 
   // flush acknowledge

@@ -3,6 +3,7 @@ module bank_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bw_valid,
   input  logic [9:0]  bw_row,
   input  logic [63:0] bw_data,
@@ -42,6 +43,7 @@ module bank_queue #(
   logic [1:0]  entry_kind  [DEPTH];
   logic [5:0]  entry_split [DEPTH];
   logic [3:0]  entry_slot  [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
 
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer;
@@ -64,15 +66,34 @@ module bank_queue #(
   assign push       = bw_valid && !(empty && q_pop);
   assign pop_stored = q_pop && !empty;
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_row[write_pointer]   <= bw_row;
-      entry_data[write_pointer]  <= bw_data;
-      entry_kind[write_pointer]  <= bw_kind;
-      entry_split[write_pointer] <= bw_split;
-      entry_slot[write_pointer]  <= bw_slot;
+  // storage, one clock gate per entry
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [9:0]  row;
+    logic [63:0] data;
+    logic [1:0]  kind;
+    logic [5:0]  split;
+    logic [3:0]  slot;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == POINTER_WIDTH'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      row   <= bw_row;
+      data  <= bw_data;
+      kind  <= bw_kind;
+      split <= bw_split;
+      slot  <= bw_slot;
     end
+
+    assign entry_row[k]   = row;
+    assign entry_data[k]  = data;
+    assign entry_kind[k]  = kind;
+    assign entry_split[k] = split;
+    assign entry_slot[k]  = slot;
   end
 
   // pointers and credit

@@ -381,6 +381,7 @@ module lanebank #(
   bank_queue u_bank_queue (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .bw_valid  (bw_valid),
     .bw_row    (bw_row),
     .bw_data   (bw_data),
