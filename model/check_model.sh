@@ -1,8 +1,8 @@
 #!/bin/sh
 set -u
 
-if [ $# -ne 2 ] && [ $# -lt 4 ]; then
-    echo "usage: $0 MODEL OUTPUT [SWITCH FIRST_ERROR [LATER_ERROR ...]]" >&2
+if [ $# -lt 2 ]; then
+    echo "usage: $0 MODEL OUTPUT [SWITCH[,SWITCH ...] [FIRST_ERROR [LATER_ERROR ...]]]" >&2
     exit 2
 fi
 
@@ -28,14 +28,15 @@ mkdir -p "$(dirname "$output")" || fail "cannot create the build folder"
 
 # model source
 if [ $# -gt 0 ]; then
-    switch=$1
-    first=$2
-    shift 2
-    sed "s/^  $switch: true;\$/  $switch: false;/" "$model" > "$output.m" || fail "cannot write $output.m"
+    cp "$model" "$output.m" || fail "cannot copy $model"
+    for switch in $(echo "$1" | tr ',' ' '); do
+        sed -i "s/^  $switch: true;\$/  $switch: false;/" "$output.m" || fail "cannot write $output.m"
+    done
     changed=$(diff "$model" "$output.m" | grep -c '^>')
-    [ "$changed" = 1 ] || fail "switch $switch found $changed times in $model"
+    expected=$(echo "$1" | tr ',' '\n' | grep -c .)
+    [ "$changed" = "$expected" ] || fail "switches $1 found $changed times for $expected in $model"
+    shift
 else
-    switch=
     cp "$model" "$output.m" || fail "cannot copy $model"
 fi
 
@@ -58,7 +59,8 @@ verify() {
     [ -n "$explored" ] || fail "no state count in $name.log (exit $status)"
 }
 
-if [ -z "$switch" ]; then
+# a model without a removed fix, or a variant given no error, must pass
+if [ $# -eq 0 ]; then
     verify "$output"
     [ $status -eq 0 ] && [ "$verdict" = "No error found." ] \
         || fail "expected to pass, got '$verdict' (exit $status), see $output.log"
@@ -66,6 +68,8 @@ if [ -z "$switch" ]; then
     exit 0
 fi
 
+first=$1
+shift
 verify "$output"
 [ $status -eq 1 ] || fail "expected exit 1 on an error, got $status, see $output.log"
 case $verdict in
