@@ -6,7 +6,8 @@ TIMEOUT ?= 300
 check = THREADS=$(THREADS) TIMEOUT=$(TIMEOUT) ./check_model.sh
 check_serial = THREADS=1 TIMEOUT=$(TIMEOUT) ./check_model.sh
 
-runs = messages messages-accept-at-fifo messages-rmw-or pipeline pipeline-force-in-rmw pipeline-rmw-or
+runs = messages messages-accept-at-fifo messages-rmw-or pipeline pipeline-force-in-rmw pipeline-rmw-or \
+	pipeline-early-gate pipeline-early-gate-data pipeline-open-gate
 
 all: $(runs)
 
@@ -31,6 +32,17 @@ pipeline-force-in-rmw:
 pipeline-rmw-or:
 	$(check_serial) bank_pipeline.m $(BUILD)/bank_pipeline-rmw_or RMW_REPLACE \
 		"acknowledged TB holds exactly its bits"
+
+pipeline-early-gate:
+	$(check_serial) bank_pipeline.m $(BUILD)/bank_pipeline-early_gate DIRECT_GATE \
+		"no SRAM access in a cycle whose clock gate is shut"
+
+pipeline-early-gate-data:
+	$(check_serial) bank_pipeline.m $(BUILD)/bank_pipeline-early_gate_data DIRECT_GATE,CHECK_GATES \
+		"acknowledged TB holds exactly its bits"
+
+pipeline-open-gate:
+	$(check) bank_pipeline.m $(BUILD)/bank_pipeline-open_gate GATE_CLOSES
 
 clean:
 	rm -rf $(BUILD)

@@ -15,6 +15,17 @@ const
   -- a read-modify-write replaces the half's own bits of the word it read
   RMW_REPLACE: true;
 
+  -- an SRAM's clock gate opens from the same cycle's port use, not from the
+  -- queue head one cycle before
+  DIRECT_GATE: true;
+
+  -- a clock gate is shut in every cycle in which its SRAM is idle
+  GATE_CLOSES: true;
+
+  -- Rumur explores no further from a state that fails an invariant, so the
+  -- run that shows what a lost access does to the data turns this check off
+  CHECK_GATES: true;
+
   ROWS: SPLIT_WORDS + 2;
 
   -- bit tags: bit b of row r is tagged FIRST_BIT + r * WIDTH + b
@@ -68,6 +79,10 @@ var
 
   sram: array [row_t] of data_t;
   dout: array [sram_t] of port_t;
+
+  gate: array [sram_t] of boolean;
+  predicted_sram: 0..SRAMS;
+  shut_access: boolean;
 
   reads_done: 0..READS;
   read_pending: boolean;
@@ -134,6 +149,15 @@ begin
     if !own_bit(side, b) then
       d[b] := ZERO;
     endif;
+  endfor;
+  return d;
+end;
+
+function stale_data(): data_t;
+var d: data_t;
+begin
+  for b: bit_t do
+    d[b] := STALE;
   endfor;
   return d;
 end;
@@ -306,9 +330,16 @@ begin
 end;
 
 procedure rmw_read(r: row_t; side: kind_t; half: data_t);
+var s: sram_t;
 begin
-  dout[sram_of(r)].row := r;
-  dout[sram_of(r)].data := sram[r];
+  s := sram_of(r);
+  dout[s].row := r;
+  if gate[s] then
+    dout[s].data := sram[r];
+  else
+    dout[s].data := stale_data();
+    shut_access := true;
+  endif;
   rmw_due := true;
   rmw_row := r;
   rmw_side := side;
@@ -354,7 +385,11 @@ begin
       if merge[m].side = entry_kind(i) then
         error "half meets a half of its own side";
       endif;
-      sram[r] := or_data(merge[m].data, half_data(r, entry_kind(i)));
+      if gate[sram_of(r)] then
+        sram[r] := or_data(merge[m].data, half_data(r, entry_kind(i)));
+      else
+        shut_access := true;
+      endif;
       free_entry(m);
     elsif f < MERGE_DEPTH then
       merge[f].used := true;
@@ -378,7 +413,11 @@ var s: sram_t;
 begin
   if rmw_due then
     s := sram_of(rmw_row);
-    sram[rmw_row] := rmw_data(dout[s].data, rmw_side, rmw_half);
+    if gate[s] then
+      sram[rmw_row] := rmw_data(dout[s].data, rmw_side, rmw_half);
+    else
+      shut_access := true;
+    endif;
     rmw_due := false;
     undefine rmw_row;
     undefine rmw_side;
@@ -388,6 +427,26 @@ begin
   elsif input_valid then
     take_input();
   endif;
+end;
+
+-- clock gates
+
+-- the SRAM that entry i would use if the write side took it in this cycle, or
+-- SRAMS for none
+function entry_sram(i: id_t): 0..SRAMS;
+var r: row_t;
+begin
+  if entry_kind(i) = FLUSH then
+    if used_index() < MERGE_DEPTH then
+      return sram_of(merge[used_index()].row);
+    endif;
+    return SRAMS;
+  endif;
+  r := entry_row(i);
+  if match_index(r) = MERGE_DEPTH & free_index() < MERGE_DEPTH then
+    return SRAMS;
+  endif;
+  return sram_of(r);
 end;
 
 -- queue and input register
@@ -448,6 +507,9 @@ begin
     endif;
   endfor;
   undefine dout;
+  undefine gate;
+  predicted_sram := SRAMS;
+  shut_access := false;
   reads_done := 0;
   read_pending := false;
   undefine read_wait;
@@ -479,8 +541,12 @@ ruleset arrive: 0..ENTRIES; request: boolean do
   var target: sram_t;
   var read_now: boolean;
   var hold: boolean;
+  var before: 0..ENTRIES;
+  var head_sram: 0..SRAMS;
+  var held_sram: 0..SRAMS;
   begin
     undefine read_data;
+    shut_access := false;
     if request then
       read_pending := true;
       read_wait := 0;
@@ -507,14 +573,46 @@ ruleset arrive: 0..ENTRIES; request: boolean do
       read_split_rmw := true;
     endif;
 
+    -- clock gates
+    for s: sram_t do
+      if !GATE_CLOSES then
+        gate[s] := true;
+      elsif DIRECT_GATE then
+        gate[s] := (!hold & write_sram(use) = s) | (read_now & target = s);
+      else
+        -- only the input entry's use is predicted, the rest is known from registers
+        gate[s] := predicted_sram = s | (read_now & target = s)
+                   | (!hold & (rmw_due | walking) & write_sram(use) = s);
+      endif;
+    endfor;
+
+    -- the early enable looks up the next input entry in the table as it
+    -- stands before this cycle's update, as a registered enable must
+    if !DIRECT_GATE then
+      before := input_valid ? input : ENTRIES;
+      held_sram := input_valid ? entry_sram(input) : SRAMS;
+      if queue_count > 0 then
+        head_sram := entry_sram(queue[0]);
+      elsif arrive < ENTRIES then
+        head_sram := entry_sram(arrive);
+      else
+        head_sram := SRAMS;
+      endif;
+    endif;
+
     if !hold then
       write_step();
     endif;
 
     if read_now then
       dout[target].row := read_row;
-      dout[target].data := sram[read_row];
-      read_data := sram[read_row];
+      if gate[target] then
+        dout[target].data := sram[read_row];
+      else
+        dout[target].data := stale_data();
+        shut_access := true;
+      endif;
+      read_data := dout[target].data;
       read_pending := false;
       undefine read_wait;
       undefine read_row;
@@ -529,6 +627,17 @@ ruleset arrive: 0..ENTRIES; request: boolean do
     endfor;
 
     advance_input(arrive);
+    undefine gate;
+
+    if !DIRECT_GATE then
+      if !input_valid then
+        predicted_sram := SRAMS;
+      elsif input = before then
+        predicted_sram := held_sram;
+      else
+        predicted_sram := head_sram;
+      endif;
+    endif;
   end;
 end;
 
@@ -548,6 +657,11 @@ invariant "no read between the two cycles of a read-modify-write"
 
 invariant "read-modify-write writes the word it read"
   rmw_due -> dout[sram_of(rmw_row)].row = rmw_row;
+
+-- clock gates
+
+invariant "no SRAM access in a cycle whose clock gate is shut"
+  CHECK_GATES -> !shut_access;
 
 -- read-out
 
