@@ -111,6 +111,32 @@ the model has no bypass between two halves in consecutive cycles. The flush walk
 frees an entry when its read-modify-write read starts, and acknowledges in the
 cycle after the last write, or in the flush's own cycle when no entry is left.
 
+SRAM clock gate
+~~~~~~~~~~~~~~~
+
+Each SRAM is clocked through its own clock gate. The gate's enable must be
+asserted in every cycle in which the SRAM's chip enable is asserted, and may be
+asserted in more. The design takes the enable from the same cycle's port
+decision, the write side's use of the SRAM or the grant of a read, so it equals
+the chip enable. The model sets both gates between steps 3 and 4 from the
+decisions of steps 2 and 3. Each access then needs its SRAM's gate open: a merge
+write, the read and the write of a read-modify-write (flush walk included) and a
+read-out read. An access with the gate shut is lost. A lost write leaves the
+word as it was, and a lost read puts stale bits on the SRAM output, so that the
+read-out or the read-modify-write write that takes them fails a data property.
+
+For a variant run the model forms the enable as a rejected alternative did, one
+cycle early and registered. In cycle N the entry that the input register holds
+in cycle N + 1 (the queue head, the bypassed arrival, or the entry the register
+keeps) is looked up in the table as it stands at the start of cycle N. A gate
+opens in cycle N + 1 only for the SRAM that this entry would use if it were
+taken alone. For a half that hits or that finds the table full this is its row's
+SRAM, and for a flush the SRAM of the first table entry. The lookup cannot see
+the update that the input entry of cycle N makes to the table. The write of a
+read-modify-write, the flush walk after its first read and the read-out are
+known from registers a cycle ahead, and their gates open as with the direct
+enable, so that only the prediction of the input entry can fail.
+
 Properties
 ----------
 
@@ -164,6 +190,9 @@ moves lead back to itself) is on in both models.
    * - acknowledged TB holds exactly its bits
      - pipeline
      - data at the flush acknowledgement
+   * - no SRAM access in a cycle whose clock gate is shut
+     - pipeline
+     - every read and write of an SRAM has its gate open
 
 The covers require, in the message model, a half that meets its partner, a
 half written by read-modify-write with the table full, and a flush that writes
@@ -172,28 +201,33 @@ cycles, a forced read that holds a read-modify-write read, a merge write and a
 flush walk step, and a flush walk with two entries. Each invariant was also seen
 to fail once on a hand-edited copy of its model, for example a queue that drops
 an entry, a walk that acknowledges without writing, or a read-out that reads the
-wrong row.
+wrong row. A direct enable that leaves out the read-out's grant fails the gate
+invariant, and with the gate check off it fails "read-out returns its word".
+A direct enable that leaves out the write of a read-modify-write fails
+"acknowledged TB holds exactly its bits" with the gate check off.
 
 Results
 -------
 
-``make model`` runs each model in its fixed form, which must pass, and once
-with each fix removed, which must fail with the property given below. Each
-removed fix is a constant that the make rule sets false in a copy of the model.
-The verdict is read from the verifier's output, and the target fails on a
-missing tool, a compile error, a verifier crash, a missing verdict or state
-count, a time-out (300 s per verifier), an unhit cover, a fixed model that
-fails or a variant that passes or fails on another property. The fixed models
-run with four threads. The variants run with one, so that the first error and
-its trace are the shortest and the same in every run. The figures below are
-from one run of ``make model``, which took 3 min 45 s with generation and
-compilation.
+``make model`` runs each model in its fixed form, which must pass, and once with
+each fix removed, which must fail with the property given below. Each removed
+fix is a constant that the make rule sets false in a copy of the model. The
+early gate enable of the bank-pipeline model is run a second time with the gate
+check off, which must fail on the acknowledged data, and the model also runs
+with every gate always open, which must pass. The verdict is read from the
+verifier's output, and the target fails on a missing tool, a compile error, a
+verifier crash, a missing verdict or state count, a time-out (300 s per
+verifier), an unhit cover, a run that fails where it must pass or a variant that
+passes or fails on another property. The runs that must pass use four threads.
+The failing variants run with one, so that the first error and its trace are the
+shortest and the same in every run. The figures below are from one run of
+``make model``, which took 5 min 35 s with generation and compilation.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - removed fix
+     - constants set false
      - result
      - states
      - rules fired
@@ -209,39 +243,59 @@ compilation.
      - word of a TB after its flush
      - 388,571
      - 1,447,934
-     - 14 s
+     - 13 s
    * - ``deseg_messages-rmw_or``
      - ``RMW_REPLACE``
      - complete TB holds exactly its bits
      - 390,482
      - 1,468,523
-     - 15 s
+     - 14 s
    * - ``bank_pipeline``
      - none
      - pass
      - 1,118,171
      - 4,165,363
-     - 21 s
+     - 16 s
    * - ``bank_pipeline-force_in_rmw``
      - ``FORCE_SKIPS_RMW``
      - no read between the two cycles of a read-modify-write
      - 713,286
      - 2,025,605
-     - 27 s
+     - 30 s
    * - ``bank_pipeline-rmw_or``
      - ``RMW_REPLACE``
      - acknowledged TB holds exactly its bits
      - 1,298,929
      - 4,701,756
-     - 66 s
+     - 67 s
+   * - ``bank_pipeline-early_gate``
+     - ``DIRECT_GATE``
+     - no SRAM access in a cycle whose clock gate is shut
+     - 584
+     - 585
+     - 0 s
+   * - ``bank_pipeline-early_gate_data``
+     - ``DIRECT_GATE``, ``CHECK_GATES``
+     - acknowledged TB holds exactly its bits
+     - 1,454,678
+     - 5,002,957
+     - 75 s
+   * - ``bank_pipeline-open_gate``
+     - ``GATE_CLOSES``
+     - pass
+     - 1,118,171
+     - 4,165,363
+     - 15 s
 
-A state of the message model takes 49 bytes and one of the pipeline model 25
-bytes. For the variant without ``ACCEPT_AT_GRANT`` a second run goes on past the
-first error, and it must also report "complete TB holds exactly its bits"
-(450,605 states, 14 s).
+A state of the message model takes 49 bytes and one of the pipeline model 26
+bytes. The gate adds no state to the fixed pipeline model, which reaches the
+same 1,118,171 states as before the gate was added, because its enable is formed
+and used within one cycle and a lost access never occurs. For the variant
+without ``ACCEPT_AT_GRANT`` a second run goes on past the first error, and it
+must also report "complete TB holds exactly its bits" (450,605 states, 14 s).
 
-Removed fixes
--------------
+Variants
+--------
 
 ``ACCEPT_AT_GRANT`` false counts a CB as accepted when its last word enters the
 lane FIFO ("Henfield-DESEG design review", DR1). In the shortest trace, lane 0 holds CB 4's full
@@ -274,6 +328,29 @@ message model. With one table entry in use and row 2's head half stored, both
 halves of row 3 go by read-modify-write over the stale word, and the flush is
 acknowledged with both bits of row 3 mixed.
 
+``DIRECT_GATE`` false forms the SRAM gate enable early from the input entry, as
+described under SRAM clock gate. In the shortest trace one table entry is in use.
+Row 0's head half enters the input register in cycle 0. In cycle 1 it is stored
+in the table, while row 0's tail half enters the input register and is looked
+up in the still empty table, so no gate is predicted. In cycle 2 the tail half
+hits and merges, and its write to SRAM 0 is lost. Two other forms of the fault
+were found with probe invariants, not kept in the model. With one table entry,
+row 0's head half takes the last entry in cycle 1 while row 1's head half is
+looked up as a store, so its read-modify-write read in cycle 2 gets no clock
+edge. In a longer trace, row 3's tail half takes the last entry in the cycle in
+which the flush is looked up, so the flush is predicted to acknowledge at once
+and the first read of its walk is lost.
+
+``CHECK_GATES`` false as well lets the lost accesses reach the data, because
+Rumur does not explore past a state that fails an invariant. The shortest trace
+sends both halves of each row in order, head first, with one table entry in
+use. Every merge write is lost as above, and the flush is acknowledged in cycle
+9 with rows 0 to 3 still stale.
+
+``GATE_CLOSES`` false keeps every gate open. The run passes with the same state
+count as the direct enable, as an open gate without an access changes nothing in
+the model.
+
 What the models leave out
 -------------------------
 
@@ -296,6 +373,16 @@ slot. With four rows a read cannot be forced between the two read-modify-writes
 of a two-entry flush walk, because the stores that leave entries for the walk
 do not use an SRAM and so end every wait first. Only the one-entry walk is seen
 with a forced read.
+
+The clock gate is modelled at cycle level. The gate's latch, the enable's setup
+to the clock edge, the test enable in scan and the gate's place in the clock
+tree are left out and belong to the layout's timing. Full words are not
+modelled, and their early prediction would be exact because it does not depend
+on the table. A lost read is modelled as stale bits, although the macro may still
+show the word of its previous access, which can be the right one. The early
+variant opens the gates of the read-out, the flush walk and the write of a
+read-modify-write as the direct enable does, so it shows only the fault of the
+predicted input entry. An early enable for the read-out is not modelled.
 
 The pipeline model was first written with five written rows and a full word.
 That version ran past ten minutes on four threads and was cut to the size
@@ -334,6 +421,10 @@ specification and the plan should state them.
   halves of one row in consecutive cycles need no bypass.
 * The flush walk frees an entry when its read starts, so the acknowledgement
   follows the last write by one cycle.
+* Each SRAM's clock gate is enabled from the same cycle's port decision and so
+  equals the chip enable. An enable registered one cycle early from the queue
+  head misses the table update of its own cycle and loses merge writes and
+  read-modify-write reads.
 
 Bench tests from the counterexamples
 ------------------------------------
@@ -378,3 +469,19 @@ full-size design. These tests are still to be written.
    * - forced read during a flush walk
      - cover
      - a read forced into the read cycle of a flush walk's read-modify-write
+   * - merge write in the cycle after its partner is stored
+     - ``DIRECT_GATE``
+     - C = 2, P = 4,240, word 66 in bank 2, over a previous all-ones TB. The
+       tail half is stored in cycle N and the head half is taken in cycle
+       N + 1, where it hits and writes. The word must hold both halves and no
+       bit of the previous TB.
+   * - half that misses a table filled in the cycle before
+     - ``DIRECT_GATE``
+     - ``MERGE_DEPTH`` - 1 entries in use. A half takes the last entry in cycle
+       N, and a half of another row misses in cycle N + 1 and goes by
+       read-modify-write, which must keep the word's other half.
+   * - flush behind the half that takes the last entry
+     - ``DIRECT_GATE``
+     - a half is stored in the cycle in which the flush enters the input
+       register, and the walk's first read-modify-write must write the half
+       into the word it read
