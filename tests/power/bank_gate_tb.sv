@@ -451,21 +451,31 @@ module bank_gate_tb;
     send(word);
   endtask
 
+  // Full words sent right behind a flush of two entries, which holds the
+  // bank for four cycles, so that every one of them is queued.
+  task automatic queue_behind_flush(input int rows [$]);
+    int tails [$];
+    store_tails(2, 6, tails);
+    send_flush(6);
+    foreach (rows[i])
+      send(full_word(rows[i]));
+  endtask
+
   // A core reset while a flush holds the bank with three words queued
-  // behind it. The queued words must be dropped and never written later.
+  // behind it. The queued words must be dropped and never written later,
+  // also once words are queued again after the reset.
   task automatic reset_with_queue(input int extra);
     int halves [$];
     int queued [$];
-    int stored [$];
+    int rows [$];
     logic [63:0] old_value [3];
     case_name = $sformatf("core_reset_%0d", extra);
     new_pool();
 
-    // words queued behind a short flush move the queue pointers on
-    store_tails(2, 6, stored);
-    send_flush(6);
+    // queue pointers moved on by the extra words
     for (int count = 0; count < extra; count++)
-      send(full_word(take_row(-1)));
+      rows.push_back(take_row(-1));
+    queue_behind_flush(rows);
     drain();
 
     store_tails(8, 5, halves);
@@ -490,8 +500,17 @@ module bank_gate_tb;
       put_read(queued[count]);
       tick();
     end
-    foreach (halves[i])
-      send(full_word(halves[i]));
+    while (reads.size() != 0)
+      tick();
+
+    // the lost halves' rows written again, three words queued at a time
+    halves.push_back(take_row(-1));
+    while (halves.size() != 0) begin
+      rows.delete();
+      for (int count = 0; count < 3; count++)
+        rows.push_back(halves.pop_front());
+      queue_behind_flush(rows);
+    end
     drain();
     check_all();
   endtask
