@@ -417,6 +417,144 @@ designs compared after a reset, gave no answer on the register path within
 300 seconds. It took the two clocks as unrelated and has no setting for their
 ratio, so the open tools stand in for it here.
 
+Bank clock gates
+----------------
+
+Each SRAM's clock passes a clock gate whose enable must be high in every
+cycle in which the macro's chip enable is high, and may be high in more.
+``bank_ctrl`` enables the gate with the same cycle's port use, and the
+assertion ``access_clocked`` in ``sram_1rw`` checks the rule. An enable
+formed a cycle ahead from the bank queue's head misses two cases of the
+merge-table protocol: a half that hits the entry stored in the cycle
+before, and a half that misses in the cycle after the table became full,
+whose read-modify-write then reads without a clock edge. A bank queue whose
+pointers are gated on their load enable alone keeps them through a core
+reset.
+
+The bank bench ``tests/power/bank_gate_tb.sv`` drives the bank ports of one
+``lanebank`` with its lane idle. It sends words only with a queue credit,
+keeps at most four reads outstanding, and holds a reference memory of the
+bank's 1,024 rows. A half changes only its own bits in the reference, which
+is the result of a merge and of a read-modify-write alike, so the bench
+does not depend on the table's choice. After each case every slot is
+flushed and every row is read back through the read port and compared.
+Bits that the bench cannot know, such as a row whose half was in the table
+at a reset, are left out until the row is written again. A row that reads
+wrong is taken as read, so that each case counts only its own mismatches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - case
+     - traffic
+   * - ``preload``
+     - a full word in every row, the old data of the later cases
+   * - ``back_to_back``
+     - 64 words whose two halves come in consecutive cycles, tail or head
+       first, on each SRAM, 48 of them in one stream and 16 with gaps
+   * - ``table_full``
+     - the table filled to its 20 entries and, in the next cycle, a half
+       that misses, once per SRAM (the table refilled after a partner frees
+       an entry), with reads of other rows of that SRAM granted in the cycle
+       before the read-modify-write's read and in the cycle after its write
+   * - ``table_full_streamed_reads``
+     - the same with a read of that SRAM requested in every cycle with room
+   * - ``core_reset_0`` to ``core_reset_3``
+     - A flush of eight entries holds the bank with three full words queued
+       behind it when a core reset of 16 cycles arrives. Before it, 0 to 3
+       words queued behind a short flush move the queue pointers on. After
+       it, the queued rows must read their old data, and the rows of the
+       lost halves are written again, three words at a time queued behind
+       a short flush.
+   * - ``traffic_0``, ``traffic_512``
+     - every row of one half of the bank in random order: full words,
+       halves in consecutive cycles, halves up to 40 words apart and lone
+       halves in four slots, with reads of the other half requested in 80%
+       of the cycles
+
+The power-up reset holds ``scan_en`` high over its first four cycles, so that
+every gated register takes the reset, and the core resets of the cases keep
+it low. ``tests/power/bank_gate_monitor.sv``, bound into ``bank_ctrl``, counts
+per bank the cycles of each case above and the SRAM-cycles whose gate enable
+is high with the chip enable low. ``make power-bench`` passes when every
+read matches, no assertion fails, the monitor counts each of the four cases
+at least once and it counts no SRAM clock without an access. On the RTL of
+commit 2310970 it ran 14,920 cycles in under a second and counted 102 hits
+after a store, 14 read-modify-writes after the table became full, 81 reads
+in the cycle before and 244 in the cycle after a read-modify-write, and no
+enable without an access.
+
+``make power-bench-selftest`` runs the bench on two patched copies of the
+RTL with the design's assertions off, so that only the bench's reads can
+fail it. ``tests/cases/gate_early_enable.patch`` registers each SRAM's
+clock enable a cycle ahead from the input register, the queue head's lookup
+in the table as it stands and the read queue, and the bench must fail first
+in ``back_to_back`` and also in ``table_full``.
+``tests/cases/queue_gate_no_reset.patch`` gates the queue's pointers and
+count on their load enables alone, and the bench must fail first in a core
+reset case. On commit 2310970 the first lost all 64 words of
+``back_to_back`` and the 4 aimed read-modify-writes of ``table_full``. The
+second failed first in ``core_reset_1``, whose reset left the write pointer
+at 1 with the read pointer at 0, as a probe of the pointers showed by hand.
+The reset of ``core_reset_0`` left both at 0, where the patched queue
+agrees with the real one. The streamed pass of ``table_full`` does not fail
+on the first patch, because its queued reads keep the SRAM's early enable
+high in the read-modify-write's read cycle.
+
+``make power-reach`` runs every entry of the table in section Runs with the
+monitor bound into all eight banks. On the RTL of commit 2310970 every run
+passed, and only these counts were not zero (total, per bank 0 to 7):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - run
+     - hit after store
+     - read-modify-write after the table became full
+     - read before, after a read-modify-write
+   * - ``outoforder``
+     - 0
+     - 5 (5 0 0 0 0 0 0 0)
+     - 8 (2 2 0 0 2 2 0 0), 37 (1 2 6 8 2 2 8 8)
+   * - ``axi_reset``
+     - 4 (1 0 0 1 0 0 0 2)
+     - 0
+     - 0
+   * - ``errors``
+     - 5 (0 1 0 0 0 1 2 1)
+     - 0
+     - 0
+   * - ``review``
+     - 8 (1 1 0 0 0 4 2 0)
+     - 0
+     - 0
+   * - ``registers``
+     - 1 (1 0 0 0 0 0 0 0)
+     - 0
+     - 0
+   * - ``random +seed=9``
+     - 5 (1 0 1 2 1 0 0 0)
+     - 0
+     - 0
+   * - ``random +seed=10``
+     - 11 (3 1 1 1 0 3 0 2)
+     - 0
+     - 0
+
+No run had an SRAM clock enabled without an access. The bench thus reaches
+the full-table case only in ``outoforder`` and only in bank 0, and ``review``
+has no hit after a store in bank 2. The same runs on the early-enable patch,
+by hand and with the design's assertions off, failed in ``axi_reset``,
+``errors``, ``review``, ``registers`` and both ``random`` runs and passed in
+``outoforder``. With the assertions on, ``outoforder`` failed only by five
+``access_clocked`` failures, in bank 0 and in the cycles of the five cases
+counted above, so the bench's data check does not see the full-table case
+there. On the queue patch the
+``core_reset`` run passed, and only ``outoforder`` failed, from a write
+pointer left unknown by the power-up reset rather than from a core reset.
+
 Running
 -------
 
