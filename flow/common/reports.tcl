@@ -38,3 +38,48 @@ proc report_stage {name} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/$name.electrical.rpt
 }
+
+# SRAM clock gates: place, latency against the bank's registers at the slow
+# corner, and worst hold at the macro inputs over both corners
+proc report_sram_clocks {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet u_bank_ctrl.*/CLK] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no bank register clock pins found"
+  }
+  set registers [expr {$total / $count}]
+  set channel [open $::env(STAGE_DIR)/$name.sram_clocks.txt w]
+  puts $channel [format "bank_registers %d mean_arrival_ps %.1f" $count $registers]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getName]
+    set macro_clock [$inst findITerm clk]
+    set gate [[[$macro_clock getNet] getFirstOutput] getInst]
+    lassign [$macro_clock getAvgXY] found pin_x pin_y
+    lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+    set distance [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($dbu)}]
+    set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    set macro_arrival [get_property [get_pins $macro/clk] arrival_max_rise]
+    set hold ""
+    foreach pin [get_pins $macro/*] {
+      if {[get_property $pin direction] ne "input" || [get_name $pin] eq "clk"} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    puts $channel [format "%s gate %s %s distance_um %.1f gate_clock_ps %.1f macro_clock_ps %.1f against_registers_ps %+.1f input_hold_ps %.1f" \
+      $macro [$gate getName] [[$gate getMaster] getName] $distance $gate_arrival $macro_arrival \
+      [expr {$macro_arrival - $registers}] $hold]
+  }
+  close $channel
+  puts [string trimright [exec cat $::env(STAGE_DIR)/$name.sram_clocks.txt]]
+}

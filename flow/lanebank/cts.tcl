@@ -6,17 +6,43 @@ read_constraints $env(SDC_FILE)
 source $env(SETRC_TCL)
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
-# the tree builder gives macros a tree of their own, which clocks them far
-# from the registers, so their pins leave the clock net now and are hung on
-# the register tree once it is built
-set macro_pins {}
+# SRAM clock gates beside the macros
+# Each SRAM is clocked through a gate of its own. The gate is set on the
+# row beside the macro's clock pin, so that the gated net is a short stub,
+# and its clock pin leaves the clock net now. The tree builder gives macros
+# and their gates a tree of their own, which clocks them far from the
+# registers, so the gates are hung on the register tree once it is built.
+set dbu [$block getDbUnitsPerMicron]
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set row_origin [lindex [$first_row getOrigin] 1]
+set gate_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend macro_pins $pin
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set macro_clock [$inst findITerm clk]
+  set gate [[[$macro_clock getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]/clk is not driven by a clock gate"
+  }
+  lassign [$macro_clock getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set gap [expr {round(2.5 * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set gate_x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
+  } else {
+    set gate_x [expr {[$box xMax] + $gap}]
+  }
+  set gate_y [expr {$pin_y - ($pin_y - $row_origin) % $row_height}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  set pin [$gate findITerm CLK]
+  lappend gate_pins $pin
+  $pin disconnect
+}
+if {[llength $gate_pins] != 4} {
+  error "expected 4 SRAM clock gates, found [llength $gate_pins]"
 }
 
 # clock gates
@@ -43,12 +69,11 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 report_cts -out_file $env(STAGE_DIR)/cts.rpt
 
-# SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer of the
-# tree, on the same parent net, so that it is clocked with the registers
-# around it without loading their leaf. Only leaves that reach the clock
-# port through buffers alone qualify, since a leaf behind a clock gate
-# would gate the SRAM too.
+# SRAM clock gates on the register tree
+# Each gate gets a buffer of its own beside the nearest leaf buffer of the
+# tree, on the same parent net, so that the SRAM is clocked with the
+# registers around it without loading their leaf. Only leaves that reach
+# the clock port through buffers alone qualify.
 set leaves {}
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
@@ -72,7 +97,7 @@ if {![llength $leaves]} {
   error "the clock tree has no leaf buffers"
 }
 set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-foreach pin $macro_pins {
+foreach pin $gate_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
   foreach leaf $leaves {
@@ -92,7 +117,7 @@ foreach pin $macro_pins {
   $pin connect $net
   $buffer setLocation {*}[$chosen getLocation]
   $buffer setPlacementStatus PLACED
-  puts "[[$pin getInst] getName]/clk beside [$chosen getName]"
+  puts "[[$pin getInst] getName]/CLK beside [$chosen getName]"
 }
 detailed_placement
 global_connect
@@ -134,4 +159,5 @@ check_constraints func
 report_clock_skew -setup
 report_clock_skew -hold
 report_stage cts
+report_sram_clocks cts
 write_db $env(STAGE_DIR)/cts.odb
