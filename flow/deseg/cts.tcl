@@ -46,11 +46,27 @@ estimate_parasitics -placement
 # than the small axi_clk tree. A chain of tree buffers behind the axi_clk
 # port makes up the difference at the slow corner; being of the same cells,
 # it follows the clk tree at the fast corner too.
-set target [mean_clock_arrival clk SS]
+# mean arrival at a clock's flip-flops, the latest over the loaded corners,
+# which is the slow one's
+proc mean_clock_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "no flip-flops on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+set target [mean_clock_arrival clk]
 set chain_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set port_net [[$block findBTerm axi_clk] getNet]
 set root [[lindex [$port_net getITerms] 0] getInst]
-set arrival [mean_clock_arrival axi_clk SS]
+set arrival [mean_clock_arrival axi_clk]
 set step 0
 set stages 0
 while {$target - $arrival > $step / 2} {
@@ -70,7 +86,7 @@ while {$target - $arrival > $step / 2} {
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
   set before $arrival
-  set arrival [mean_clock_arrival axi_clk SS]
+  set arrival [mean_clock_arrival axi_clk]
   set step [expr {$arrival - $before}]
   incr stages
 }
