@@ -55,3 +55,8 @@ reason = "the one writable register, CTRL, holds LANE_EN in byte 0, so the other
 what = "constant_output"
 names = ["sts_data[18]", "sts_data[19]", "sts_data[20]", "sts_data[21]", "sts_data[22]", "sts_data[23]", "sts_data[24]", "sts_data[25]", "sts_data[26]", "sts_data[27]", "sts_data[28]", "sts_data[29]", "sts_data[30]", "sts_data[31]"]
 reason = "status bits [31:18] are reserved and zero"
+
+# power on the workload at TT, 25% below release 1.0's 231.12 mW
+[[goal]]
+figure = "power_mw"
+max = 173.3

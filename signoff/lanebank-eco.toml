@@ -106,3 +106,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained by location after placement"
+
+# power on the workload at TT: the top's 173.3 mW, less its own cells'
+# 12.46 mW, shared by the eight partitions
+[[goal]]
+figure = "power_mw"
+max = 20.1
