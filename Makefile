@@ -359,7 +359,6 @@ $(B)/$(1)/views/$(1)_%.lib: $(B)/$(1)/views/inputs.sha
 
 $(B)/$(1)/views/$(1).lef: $(B)/$(1)/views/$(1)_SS.lib ;
 endef
-$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
 # layout picture, drawn by OpenROAD, which reads the DEF
 $(B)/%.png: $$(dir $$@)place/place.def flow/common/image.tcl
@@ -464,6 +463,13 @@ ci-early: $(B)/lanebank/place/place.odb $(B)/deseg/synth/netlist.v views-laneban
 include flow/checks/checks.mk
 include flow/eco/eco.mk
 include flow/checks/proofs.mk
+include flow/power/power.mk
+
+# views of the base layouts; where the build folder is the ECO's, as for
+# the own checks on the ECO'd layouts, the ECO's rules make them
+ifneq ($(B),$(ECO_ROOT))
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+endif
 
 # every level to GDS, base and ECO, the sign-off command on the four
 # configurations, the partitions first, and the project's own checks on
