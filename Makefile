@@ -79,7 +79,7 @@ endef
 all: $(foreach level,$(LEVELS),finish-$(level) views-$(level) image-$(level)) check-floorplan equiv-lanebank check-bumps
 
 # continuous integration: the README's test command
-ci: lint latency latency-selftest xprop xprop-selftest ci-signoff ci-flow check-floorplan-selftest ci-early
+ci: lint latency latency-selftest xprop xprop-selftest power-bench power-bench-selftest power-breakdown-selftest ci-signoff ci-flow check-floorplan-selftest ci-early
 
 ci-flow: place-lanebank check-floorplan equiv-lanebank
 
@@ -487,6 +487,6 @@ signoff:
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$$config | tee $(B)/signoff-$$config.log; \
 	  tail -1 $(B)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k checks checks-selftest eco-check-selftest kit-eco-selftest mutant-proofs mutant-proofs-selftest || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-selftest power-bench power-bench-selftest power-breakdown power-breakdown-selftest eco-check-selftest kit-eco-selftest mutant-proofs mutant-proofs-selftest || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

@@ -7,8 +7,9 @@ worked step by step through the plan, and the plan was then fixed. DR1 to DR10
 come from the review of the first plan, and R1 to R6 from a second review of
 the changed plan. R7 to R9 are faults found after RTL freeze, from the list of
 known weaknesses and from the top's sign-off report, each worked through the
-plan as a concrete case before its fix. The last column names the bench run or the run that covers
-the fix.
+plan as a concrete case before its fix. PR1 to PR3 come from a review by reading
+of the power changes of release 1.1, against the requirements and the plan. The last column names the bench run or
+the run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -186,4 +187,41 @@ the fix.
      - The scan records which slots overlap, and only those still holding a
        TB when the descriptor is decided reject it.
      - overlap
-
+   * - PR1
+     - high
+     - An SRAM clock enable formed a cycle early, registered, from the bank
+       queue's head. C = 2, P = 4,240, word 66 in bank 2: the tail half is
+       stored in cycle N, the head half's early lookup in N misses too, and
+       the gate stays shut in N + 1, where the hit merges and writes. Word 66
+       keeps the previous TB's bits while the CRC passes. A table whose last
+       entry is taken in N turns N + 1 into a read-modify-write whose read
+       gets no clock edge.
+     - The gate's enable is the same cycle's port use, which is ``ce_in``
+       itself. The enable may be high in more cycles than ``ce_in``, never
+       in fewer, and an assertion in the SRAM wrapper checks it in every
+       simulation.
+     - assertion ``access_clocked``; bank-pipeline model runs
+       ``pipeline-early-gate`` and ``pipeline-early-gate-data``;
+       ``power-bench`` (back_to_back, table_full) and its self-test;
+       ``power-reach`` on the top-level bench's runs
+   * - PR2
+     - high
+     - Bank queue gated on its load enable alone, core reset alone with three
+       words queued for slot 5. The pointers keep their values through the
+       reset while the crossbar's credits restart at four, the stale words
+       come out after reset, the crossbar ends with seven credits for four
+       places, and slot 5's next TB gets stale halves at its flush.
+     - A gated register group with a reset opens its gate on its load
+       enable or on the reset. The bank queue's pointers and count are not
+       gated.
+     - core_reset; ``power-bench`` (core_reset cases) and its self-test;
+       four-state reset check
+   * - PR3
+     - medium
+     - A 25% cut at each level does not add up: eight partitions at 20.5 mW
+       and the top's own 12.46 mW give 176.5 mW against the top's 173.3 mW,
+       because the top's figure holds the partitions'.
+     - The top is held at 173.3 mW and each partition at
+       (173.3 - 12.46) / 8 = 20.1 mW, the top's own cells budgeted at their
+       12.46 mW.
+     - ``power_mw`` goals of the four sign-off configurations
