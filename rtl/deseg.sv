@@ -119,7 +119,11 @@ module deseg (
 
   // read-out port of the banks
   logic [7:0]   rd_valid;
+  // the read-out loads each bank's ten bits of rd_row on a gated clock of
+  // its own, which Verilator reports as drivers with different clocking
+  /* verilator lint_off MULTIDRIVEN */
   logic [79:0]  rd_row;
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]   rdd_valid;
   logic [511:0] rdd_data;
 

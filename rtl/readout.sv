@@ -56,6 +56,8 @@ module readout (
   logic [13:0] param_words;
   logic [12:0] param_beats;
   logic [4:0]  param_last_bytes;
+  logic        param_load;
+  logic        param_clk;
 
   // read issue
   logic        issue_busy;
@@ -68,6 +70,8 @@ module readout (
   logic        issue;
   logic [7:0]  credit_ok;
   logic [7:0]  issue_hit;
+  logic        issue_load;
+  logic        issue_clk;
 
   // responses
   logic [7:0]  response_valid;
@@ -97,17 +101,27 @@ module readout (
   logic        skid_ready;
   logic [137:0] beat_word;
   logic [137:0] out_word;
+  logic         beat_load;
+  logic         beat_clk;
+  logic         record_clk;
 
   // start, one block at a time through the issue side
   assign start_ready = !param_pending && !issue_busy && (record_count != 2'd2);
 
-  always_ff @(posedge clk) begin
-    if (start_valid && start_ready) begin
-      param_slot   <= start_slot;
-      param_base   <= start_base;
-      param_length <= start_length;
-      param_crc16  <= start_crc16;
-    end
+  assign param_load = start_valid && start_ready;
+
+  clock_gate u_param_gate (
+    .clk         (clk),
+    .enable      (param_load),
+    .test_enable (scan_en),
+    .gated_clk   (param_clk)
+  );
+
+  always_ff @(posedge param_clk) begin
+    param_slot   <= start_slot;
+    param_base   <= start_base;
+    param_length <= start_length;
+    param_crc16  <= start_crc16;
   end
 
   // A = B - L bits give ceil(A/64) words and ceil(A/128) beats
@@ -131,28 +145,47 @@ module readout (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      param_pending   <= 1'b0;
-      issue_busy      <= 1'b0;
-      issue_address   <= 13'd0;
-      issue_remaining <= 14'd0;
+      param_pending <= 1'b0;
+      issue_busy    <= 1'b0;
     end else begin
       param_pending <= start_valid && start_ready;
       if (param_pending) begin
-        issue_busy      <= 1'b1;
-        issue_address   <= param_base;
-        issue_remaining <= param_words;
+        issue_busy <= 1'b1;
       end else if (issue) begin
-        issue_address   <= issue_address + 13'd2;
-        issue_remaining <= issue_remaining - (issue_second ? 14'd2 : 14'd1);
         if (issue_remaining <= 14'd2)
           issue_busy <= 1'b0;
       end
     end
   end
 
+  // the issue address and count change only at a start or an issue; the
+  // gate opens in reset too, so that the reset takes
+  assign issue_load = param_pending || issue || !rst_n;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (!rst_n) begin
+      issue_address   <= 13'd0;
+      issue_remaining <= 14'd0;
+    end else if (param_pending) begin
+      issue_address   <= param_base;
+      issue_remaining <= param_words;
+    end else begin
+      issue_address   <= issue_address + 13'd2;
+      issue_remaining <= issue_remaining - (issue_second ? 14'd2 : 14'd1);
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [2:0] credits;
     logic [2:0] unused_count;
+    logic       row_clk;
 
     assign issue_hit[b] = issue && ((issue_bank == 3'(b)) || (issue_second && (issue_partner == 3'(b))));
     assign credit_ok[b] = (credits != 3'd0);
@@ -167,9 +200,16 @@ module readout (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (issue_hit[b])
-        rd_row[10*b+9:10*b] <= (issue_bank == 3'(b)) ? issue_address[12:3] : issue_next_address[12:3];
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (issue_hit[b]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    // each bank's slice of rd_row is loaded on its own gated clock
+    always_ff @(posedge row_clk) begin
+      rd_row[10*b+9:10*b] <= (issue_bank == 3'(b)) ? issue_address[12:3] : issue_next_address[12:3];
     end
 
     // read data lands in the response queue
@@ -218,27 +258,50 @@ module readout (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_active    <= 1'b0;
-      beat_bank      <= 3'd0;
-      beat_remaining <= 13'd0;
+      beat_active <= 1'b0;
     end else if (record_pop) begin
-      beat_active    <= 1'b1;
-      beat_bank      <= record_head[6:4];
-      beat_remaining <= record_head[19:7];
+      beat_active <= 1'b1;
     end else if (beat_form) begin
-      beat_bank      <= beat_bank + 3'd2;
-      beat_remaining <= beat_remaining - 13'd1;
       if (beat_last)
         beat_active <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_pop) begin
-      beat_slot       <= record_head[3:0];
-      beat_odd        <= record_head[20];
-      beat_last_bytes <= record_head[25:21];
+  // the beat's bank and count change only as a block starts or a beat
+  // forms; the gate opens in reset too, so that the reset takes
+  assign beat_load = record_pop || beat_form || !rst_n;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n) begin
+      beat_bank      <= 3'd0;
+      beat_remaining <= 13'd0;
+    end else if (record_pop) begin
+      beat_bank      <= record_head[6:4];
+      beat_remaining <= record_head[19:7];
+    end else begin
+      beat_bank      <= beat_bank + 3'd2;
+      beat_remaining <= beat_remaining - 13'd1;
     end
+  end
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_pop),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    beat_slot       <= record_head[3:0];
+    beat_odd        <= record_head[20];
+    beat_last_bytes <= record_head[25:21];
   end
 
   assign beat_word = {beat_slot, beat_last, (beat_last ? beat_last_bytes : 5'd16), response_data[beat_partner], response_data[beat_bank]};
