@@ -181,6 +181,9 @@ module tb_tracker (
   logic [20:0]   multiply_operand;
   logic [6:0]    multiply_factor;
   logic          desc_take;
+  logic          desc_clk;
+  logic          multiply_load;
+  logic          multiply_clk;
   logic          intake_idle_next;
   logic [2:0]    decide_reason;
   logic          decide_status;
@@ -221,6 +224,8 @@ module tb_tracker (
   logic          retire_broadcast;
   logic          retire_push;
   logic [3:0]    clear_first;
+  logic          retire_status_load;
+  logic          retire_status_clk;
 
   // reports
   logic [62:0]   report_head [8];
@@ -299,6 +304,7 @@ module tb_tracker (
   logic [3:0]  completion_head;
   logic [4:0]  unused_completion_count;
   logic        start_load;
+  logic        start_clk;
 
   // broadcast register
   logic        prm_clk;
@@ -319,15 +325,20 @@ module tb_tracker (
   // descriptor intake
   assign desc_take = desc_valid && desc_ready;
 
-  always_ff @(posedge clk) begin
-    if (desc_take) begin
-      desc_slot   <= desc_data[3:0];
-      desc_count  <= desc_data[10:4];
-      desc_kprime <= desc_data[24:11];
-      desc_size   <= desc_data[38:25];
-      desc_base   <= desc_data[51:39];
-      desc_crc16  <= desc_data[52];
-    end
+  clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (desc_take),
+    .test_enable (scan_en),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc_slot   <= desc_data[3:0];
+    desc_count  <= desc_data[10:4];
+    desc_kprime <= desc_data[24:11];
+    desc_size   <= desc_data[38:25];
+    desc_base   <= desc_data[51:39];
+    desc_crc16  <= desc_data[52];
   end
 
   assign length_limit_small = desc_crc16 ? 14'd24 : 14'd32;
@@ -443,14 +454,23 @@ module tb_tracker (
   assign multiply_low_next = {1'b0, multiply_low} + {1'b0, multiply_addend[10:0]};
   assign multiply_sum      = {multiply_high, multiply_low};
 
-  always_ff @(posedge clk) begin
+  assign multiply_load = (intake_state == INTAKE_CHECK) || (intake_state == INTAKE_MULTIPLY);
+
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_load),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     if (intake_state == INTAKE_CHECK) begin
       multiply_low     <= 11'd0;
       multiply_high    <= 10'd0;
       multiply_carry   <= 1'b0;
       multiply_operand <= {7'd0, desc_payload};
       multiply_factor  <= desc_count;
-    end else if (intake_state == INTAKE_MULTIPLY) begin
+    end else begin
       multiply_low     <= multiply_low_next[10:0];
       multiply_high    <= multiply_high + multiply_addend[20:11] + 10'(multiply_carry);
       multiply_carry   <= multiply_low_next[11];
@@ -943,13 +963,18 @@ module tb_tracker (
       start_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (start_load) begin
-      start_slot   <= completion_head;
-      start_base   <= table_base[completion_head];
-      start_length <= table_length[completion_head];
-      start_crc16  <= table_crc16[completion_head];
-    end
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_slot   <= completion_head;
+    start_base   <= table_base[completion_head];
+    start_length <= table_length[completion_head];
+    start_crc16  <= table_crc16[completion_head];
   end
 
   // slot state
@@ -1017,11 +1042,6 @@ module tb_tracker (
         end
         RETIRE_WAIT: begin
           retire_timer <= retire_timer - 3'd1;
-          if (slot_discard[retire_slot_held])
-            retire_status <= {2'b00, table_reason[retire_slot_held], 1'b1, 7'd0, 1'b0, retire_slot_held};
-          else
-            retire_status <= {account_length_error[retire_slot_held], account_index_error[retire_slot_held], 3'd0, 1'b0,
-                              account_fails[retire_slot_held], slot_crc_ok[retire_slot_held], retire_slot_held};
           if (retire_timer == 3'd0)
             retire_state <= RETIRE_PUSH;
         end
@@ -1034,6 +1054,25 @@ module tb_tracker (
         end
       endcase
     end
+  end
+
+  // The status is gathered in every wait cycle. It has no reset and holds
+  // through one, so the gate stays shut while rst_n is low.
+  assign retire_status_load = rst_n && (retire_state == RETIRE_WAIT);
+
+  clock_gate u_retire_status_gate (
+    .clk         (clk),
+    .enable      (retire_status_load),
+    .test_enable (scan_en),
+    .gated_clk   (retire_status_clk)
+  );
+
+  always_ff @(posedge retire_status_clk) begin
+    if (slot_discard[retire_slot_held])
+      retire_status <= {2'b00, table_reason[retire_slot_held], 1'b1, 7'd0, 1'b0, retire_slot_held};
+    else
+      retire_status <= {account_length_error[retire_slot_held], account_index_error[retire_slot_held], 3'd0, 1'b0,
+                        account_fails[retire_slot_held], slot_crc_ok[retire_slot_held], retire_slot_held};
   end
 
   // status queue
