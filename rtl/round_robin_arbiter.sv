@@ -3,6 +3,7 @@ module round_robin_arbiter #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic [WIDTH-1:0] request,
   output logic [WIDTH-1:0] grant
@@ -14,6 +15,8 @@ module round_robin_arbiter #(
   logic [WIDTH-1:0] candidates;
   logic [WIDTH-1:0] lower;
   logic [WIDTH-1:0] mask_next;
+  logic             mask_load;
+  logic             mask_clk;
 
   assign masked     = request & mask;
   assign candidates = (|masked) ? masked : request;
@@ -39,10 +42,21 @@ module round_robin_arbiter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the mask moves only with a grant; the gate opens in reset too, so that
+  // the reset takes
+  assign mask_load = (|grant) || !rst_n;
+
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_load),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
     if (!rst_n)
       mask <= '0;
-    else if (|grant)
+    else
       mask <= mask_next;
   end
 

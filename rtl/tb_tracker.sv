@@ -671,6 +671,7 @@ module tb_tracker (
   ) u_report_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .enable  (1'b1),
     .request (report_eligible),
     .grant   (report_grant)

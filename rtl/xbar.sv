@@ -129,6 +129,7 @@ module xbar (
     ) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
+      .scan_en (scan_en),
       .enable  (credit_ok[b]),
       .request (request[b]),
       .grant   (grant[b])
