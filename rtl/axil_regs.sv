@@ -49,6 +49,7 @@ module axil_regs (
     .axi_run         (axi_run),
     .core_reset      (axi_core_reset),
     .core_run        (core_run),
+    .scan_en         (scan_en),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

@@ -4,6 +4,7 @@ module axil_slave (
   input  logic        axi_run,
   input  logic        core_reset,
   input  logic        core_run,
+  input  logic        scan_en,
   // axi4-lite
   // address bits 1 and 0 are ignored, and only CTRL bits 7 to 0 can be written
   /* verilator lint_off UNUSEDSIGNAL */
@@ -76,6 +77,13 @@ module axil_slave (
   logic aw_held_next;
   logic w_held_next;
   logic ar_held_next;
+  logic request_load;
+  logic read_answer_load;
+  logic aw_clk;
+  logic ar_clk;
+  logic w_clk;
+  logic request_clk;
+  logic read_answer_clk;
 
   // the core counts as down from the clk edge after the one that samples
   // rst_n low, ahead of the axi_clk view, so that no answer leaves as OKAY
@@ -104,20 +112,53 @@ module axil_slave (
   assign w_held_next  = w_take || (w_held && !write_done);
   assign ar_held_next = ar_take || (ar_held && !read_done);
 
-  // held address and data
-  always_ff @(posedge axi_clk) begin
-    if (aw_take)
-      aw_address <= s_axi_awaddr[11:2];
-    if (ar_take)
-      ar_address <= s_axi_araddr[11:2];
-    if (w_take) begin
-      request_data   <= s_axi_wdata[7:0];
-      request_strobe <= s_axi_wstrb[0];
-    end
-    if (read_go || write_go) begin
-      request_write   <= write_go;
-      request_address <= write_go ? aw_address : ar_address;
-    end
+  // held address and data, each group behind a gate of its own on axi_clk
+  assign request_load = read_go || write_go;
+
+  clock_gate u_aw_gate (
+    .clk         (axi_clk),
+    .enable      (aw_take),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  clock_gate u_ar_gate (
+    .clk         (axi_clk),
+    .enable      (ar_take),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  clock_gate u_w_gate (
+    .clk         (axi_clk),
+    .enable      (w_take),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  clock_gate u_request_gate (
+    .clk         (axi_clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_address <= s_axi_awaddr[11:2];
+  end
+
+  always_ff @(posedge ar_clk) begin
+    ar_address <= s_axi_araddr[11:2];
+  end
+
+  always_ff @(posedge w_clk) begin
+    request_data   <= s_axi_wdata[7:0];
+    request_strobe <= s_axi_wstrb[0];
+  end
+
+  always_ff @(posedge request_clk) begin
+    request_write   <= write_go;
+    request_address <= write_go ? aw_address : ar_address;
   end
 
   always_ff @(posedge axi_clk) begin
@@ -135,8 +176,6 @@ module axil_slave (
       s_axi_bvalid  <= 1'b0;
       s_axi_bresp   <= RESP_OKAY;
       s_axi_rvalid  <= 1'b0;
-      s_axi_rresp   <= RESP_OKAY;
-      s_axi_rdata   <= 32'd0;
     end else begin
       aw_held <= aw_held_next;
       w_held  <= w_held_next;
@@ -161,11 +200,27 @@ module axil_slave (
 
       if (write_done)
         s_axi_bresp <= (write_fail || fail_request) ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
 
-      if (read_done) begin
-        s_axi_rresp <= (read_fail || fail_request) ? RESP_SLVERR : RESP_OKAY;
-        s_axi_rdata <= (read_fail || fail_request) ? 32'd0 : answer_data;
-      end
+  // the read answer changes only when a read is done; the gate opens in
+  // reset too, so that the reset takes
+  assign read_answer_load = read_done || !axi_reset_n;
+
+  clock_gate u_read_answer_gate (
+    .clk         (axi_clk),
+    .enable      (read_answer_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_answer_clk)
+  );
+
+  always_ff @(posedge read_answer_clk) begin
+    if (!axi_reset_n) begin
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= 32'd0;
+    end else begin
+      s_axi_rresp <= (read_fail || fail_request) ? RESP_SLVERR : RESP_OKAY;
+      s_axi_rdata <= (read_fail || fail_request) ? 32'd0 : answer_data;
     end
   end
 
