@@ -47,6 +47,8 @@ module control_registers (
   logic [4:0]  counter_event;
   logic [31:0] counter [5];
   logic [31:0] read_value;
+  logic        answer_load;
+  logic        answer_clk;
 
   // act once per rising request
   assign act       = request && !acknowledge;
@@ -129,9 +131,17 @@ module control_registers (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (act && !request_write)
-      answer_data <= read_value;
+  assign answer_load = act && !request_write;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_data <= read_value;
   end
 
 endmodule
