@@ -13,6 +13,16 @@ source $env(FLOW_DIR)/deseg/scan_chains.tcl
 global_placement -timing_driven -density 0.60
 estimate_parasitics -placement
 buffer_ports
+
+# input buffers kept
+# Timing repair removes buffers it finds of no use, once also an input's own
+# (sts_ready), which left the port on logic. The nets of the data inputs are
+# held, so that each keeps its buffer; the clocks and scan_en get trees, and
+# the outputs are left free for the hold delays of the AXI outputs.
+foreach port [get_ports * -filter "direction == input"] {
+  if {[get_name $port] in {clk axi_clk scan_en}} continue
+  set_dont_touch [get_nets -of_objects $port]
+}
 repair_design
 repair_timing -setup
 detailed_placement
