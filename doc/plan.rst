@@ -1465,6 +1465,161 @@ Every minimum is 0 ps, since the top's shortest path to a pin may be a bare
 wire. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The
 partition's sign-off configuration holds its constraints to these figures.
 
+Power
+-----
+
+Power is the sign-off command's figure ``power_mw`` on the bench's sustained
+workload at TT, with the activity of the final netlist and extracted
+parasitics. The top's figure holds each partition at its own sign-off figure,
+so the eight partitions are most of it. Release 1.0 measured 27.33 mW in a
+partition and 231.12 mW at the top (run r18), split as below (run r19).
+
+.. list-table:: Release 1.0 on the workload at TT, mW
+   :header-rows: 1
+
+   * - part
+     - ``lanebank``
+     - ``deseg``
+   * - SRAM allowance of the limits, 3 mW a macro
+     - 12.00
+     - in the partitions
+   * - SRAM Liberty power
+     - 11.32
+     - in the partitions
+   * - eight partitions
+     -
+     - 218.66
+   * - clock tree and clock gates
+     - 0.97
+     - 2.68
+   * - registers
+     - 1.75
+     - 3.40
+   * - repeaters and combinational logic
+     - 1.30
+     - 6.39
+   * - total
+     - 27.33
+     - 231.12
+
+The macro's model charges 1.345 pJ on every edge of its clock pin, whether
+``ce_in`` is high or not, so each SRAM costs 2.69 mW of clock-pin power on a
+free-running clock, while its ``ce_in`` is high in only 11.8% of the
+workload's cycles. The fixed allowance is a figure of the limits and does not
+move. The cells' own part is 4.02 mW in a partition and 12.46 mW in the top.
+
+Targets
+~~~~~~~
+
+Release 1.1 holds the top at 173.3 mW, 25% below release 1.0. A cut of 25% at
+each level would not add up, because the top's figure holds the partitions':
+eight partitions at 20.5 mW and the top's own 12.46 mW give 176.5 mW. The
+top's own cells therefore keep their 12.46 mW as a budget, and each partition
+gets (173.3 - 12.46) / 8 = 20.1 mW, base and ECO'd. Both figures stand as
+goals in the four sign-off configurations. Every other target of release 1.0
+and the base margins for the kit update are held.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM's clock passes through a ``clock_gate`` inside ``sram_1rw``, with
+``scan_en`` as test enable. The gate's enable must be high in every cycle in
+which the macro's ``ce_in`` is high. It may be high in more cycles, never in
+fewer. The bank takes it from the same cycle's port decision,
+``write_use | read_grant`` of that SRAM, which is ``ce_in`` itself. An
+assertion in the wrapper fails any edge with ``ce_in`` high that the gate
+would block. A read-modify-write reads and writes on two edges of the same
+gated clock, so it needs nothing more.
+
+The enable ends at the gate's latch, whose clock pin is earlier than the
+macro's by the gate's delay, and the path to it leaves the merge data path
+behind. In release 1.0 the path to ``ce_in`` had 170 ps of setup slack at SS
+(run r18's database, sign-off parasitics), and the gate's delay at SS is
+about 50 ps, so the direct enable fits with room to spare. An enable formed a
+cycle earlier from the bank queue's head was rejected. It cannot see the merge
+table's update of its own cycle, so a head half whose tail was stored in that
+cycle, or a half that finds the table filled in that cycle, would get no clock
+edge (design review, PR1). Such an enable could only ever open the gate when
+unsure.
+
+The gate is placed on the row beside the macro's clock pin, and its clock pin
+is joined to the register tree by a buffer beside the nearest leaf, as the
+macro's own pin was before. The macro is therefore clocked about 50 to 60 ps
+after the bank's registers at SS. Its read data leave later by that much, and
+its inputs need that much more hold, which hold repair pads. The write path
+into the macro gains the same time. The four gates add four cells.
+
+The clock-pin charge of idle cycles goes away. At 11.8% activity that is
+2.69 x 0.882 = 2.37 mW a macro, about 9.5 mW a partition and 76 mW at the
+top. This part of the saving rests on the macro's model, which charges an idle
+edge as much as an access, so it is an estimate. A compiled SRAM's model
+would charge an idle edge far less.
+
+Registers with enables
+~~~~~~~~~~~~~~~~~~~~~~
+
+A register group that shares one load enable goes behind its own
+``clock_gate`` when it has at least 8 bits. Below that, the gate's own clock
+pin and the extra leaf that the tree must balance cost about what the
+multiplexers of a few bits save, and registers with their own condition per
+bit are not a group. A gated group with a reset opens its gate on its load
+enable or on the reset, since the reset is synchronous and needs a clock
+edge. A queue whose pointers kept their values through a core reset would send
+stale words after it, while the crossbar's credits restart at four (design
+review, PR2).
+
+In the partition the bank queue's four entries of 86 bits each take one gate
+each, and 344 registers lose their multiplexers. Its pointers, count and
+credit (8 bits in four groups) stay on the free clock with their enables and
+reset. The top's groups are listed below.
+
+.. list-table:: Gated register groups of the top
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - bits
+     - gate opens on
+   * - ``readout``
+     - start parameters; issue address and count (reset); each bank's read
+       row; the beat's bank and count (reset); the beat's record fields
+     - 38, 27, 8 x 10, 16, 10
+     - a start, an issue, that bank's issue, a block start or a beat
+   * - ``tb_tracker``
+     - descriptor fields; multiplier operands and product; read-out start
+       fields; retirement status
+     - 53, 50, 38, 18
+     - their load conditions
+   * - ``round_robin_arbiter``
+     - grant mask (reset), eight in the crossbar and one for the reports
+     - 8 x 9, 8
+     - a grant or the reset
+   * - ``axil_slave`` (``axi_clk``)
+     - write address; read address; write data and strobe; request type and
+       address; read answer with its response (reset)
+     - 10, 10, 9, 11, 34
+     - their handshakes, the answer on its arrival or the reset
+   * - ``control_registers``
+     - read answer
+     - 32
+     - a register read
+
+In all 516 of the top's 1,165 enable-multiplexer registers move behind 31
+gates. The 651 that remain are groups below 8 bits (FIFO pointers and counts,
+state registers) and per-bit registers such as the slots' status bits, whose
+bits each have their own condition.
+
+Other causes
+~~~~~~~~~~~~
+
+Of the cells that remain, the top's repeaters are the largest part
+(5.43 mW, 3.34 mW of them on the decoder-stream wires that run to the
+partitions), followed by the clock trees. Those repeaters drive the long
+wires whose delay the decoder budgets leave no room to add to, so this
+release does not change them. Registers loaded in cycles where nothing reads
+them were not searched for, and threshold voltages were not traded for
+leakage, which is 0.54 mW in a partition and 0.10 mW at the top.
+
 Protocol models
 ---------------
 
