@@ -8,7 +8,9 @@ come from the review of the first plan, and R1 to R6 from a second review of
 the changed plan. R7 to R9 are faults found after RTL freeze, from the list of
 known weaknesses and from the top's sign-off report, each worked through the
 plan as a concrete case before its fix. PR1 to PR3 come from a review by reading
-of the power changes of release 1.1, against the requirements and the plan. The last column names the bench run or
+of the power changes of release 1.1, against the requirements and the plan,
+and PR4 to PR13 from a second such review of the plan's section Power as
+first written. The last column names the bench run or
 the run that covers the fix.
 
 .. list-table::
@@ -225,3 +227,89 @@ the run that covers the fix.
        (173.3 - 12.46) / 8 = 20.1 mW, the top's own cells budgeted at their
        12.46 mW.
      - ``power_mw`` goals of the four sign-off configurations
+   * - PR4
+     - medium
+     - The SRAMs are now clocked 50 to 60 ps after the bank's registers. If
+       the partition's timing model counted the macros' clock pins in its
+       late clock-tree figure, the top, which balances each partition by
+       that figure and half the model's spread, would clock the partitions'
+       registers early by half the rise and cut the decoder inputs' setup.
+     - No design change. The model's figures at SS moved from 110.2 and
+       184.8 ps to 119.7 and 193.3 ps, a spread of 73.6 ps against 74.6 ps,
+       so the balance holds. Flat timing measures the port registers' skew.
+     - flat timing and the port-register skew target (release 1.1 sign-off,
+       run r23)
+   * - PR5
+     - medium
+     - The 8-bit rule read alone would gate the lane's skid buffer, whose
+       load enable holds ``dec_valid``. The gate's clock pin leads the
+       registers by its delay and would take it from the 160 ps that the
+       decoder inputs have inside the partition.
+     - The plan names the partition's gated groups and states that no new
+       gate goes on a path from the decoder ports. The skid buffer was
+       gated before release 1.1 and is unchanged.
+     - partition sign-off slack of the decoder ports (run r23)
+   * - PR6
+     - medium
+     - The table of the top's gated groups gave conditions narrower than the
+       registers' loads. Read as written, the AXI read answer would not load
+       the SLVERR answer of a read open across a core reset, and the
+       read-out's issue address would not load a new TB's base at its start.
+     - Each gate opens on its group's own load condition in the RTL, with
+       the reset added where the group has one. The table now gives those
+       conditions.
+     - core_reset, axi_reset, outoforder; a k-induction comparison of each
+       changed unit with release 1.0's RTL found them equal (a scratch run,
+       not kept; the crossbar's own run did not finish and rests on its
+       arbiter's)
+   * - PR7
+     - medium
+     - The ECO's change budget (1,260 instances) and the free area
+       (4,405 µm²) came from the 21,000-cell estimate. The sign-off figure
+       counts against about 11,800 synthesized cells, about 700 instances.
+     - The plan's ECO margin gives the budget and free area from the
+       measured counts.
+     - ECO change count and ``eco_changed_pct`` (run r22, run r23)
+   * - PR8
+     - low
+     - The top's own cells keep exactly their 12.46 mW, and the kit update
+       adds to its repeaters on M4 to M7, so partitions at exactly 20.1 mW
+       would put the ECO'd top over 173.3 mW.
+     - None. The measured partitions lie far below 20.1 mW, and the ECO'd
+       top's figure is judged against its goal.
+     - ``power_mw`` goal of ``deseg-eco`` (run r23)
+   * - PR9
+     - low
+     - The plan said that a 25% cut at each level would not add up. A
+       uniform cut does add up; what fails is a 25% cut of the top's own
+       cells by clock gating.
+     - Reworded.
+     - none, text
+   * - PR10
+     - low
+     - 1,165 - 516 = 649 registers remain, not the 651 given.
+     - The plan gives both: 649 ungated, and 651 in the netlist, where
+       synthesis keeps an enable on two bits of gated groups.
+     - top synthesis register record (run r21)
+   * - PR11
+     - low
+     - The top's registers (3.40 mW) come before its clock tree and gates
+       (2.68 mW), not after.
+     - Corrected.
+     - none, text
+   * - PR12
+     - low
+     - Figures that hold the SRAM's single-corner power model were given as
+       measured, not as estimates.
+     - The section marks every power figure that holds the SRAMs as an
+       estimate, the goals included.
+     - none, text
+   * - PR13
+     - low
+     - The plan's floorplan table still gave the first estimate (75 µm
+       partitions at a pitch of 87 µm), which read as 12.372 µm channels,
+       over the 12 µm limit, and the SLVT count used the size estimates.
+     - The table gives the layout's positions (pitch 86.4 µm, channels
+       11.772 µm, checked by the floorplan script) and the SLVT count the
+       measured sizes.
+     - top floorplan log (run r21)

@@ -897,8 +897,9 @@ Floorplan
 Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
-The die is a 356 x 380 µm rectangle with the partitions in two rows of four,
-lanes 0 to 3 in row 0 (south) and lanes 4 to 7 in row 1 (north), west to east.
+The die is a 354.618 x 374.760 µm rectangle with the partitions in two rows of
+four, lanes 0 to 3 in row 0 (south) and lanes 4 to 7 in row 1 (north), west to
+east.
 Coordinates are those of each object's lower-left corner, measured from the
 die's lower-left corner.
 
@@ -910,22 +911,25 @@ die's lower-left corner.
      - y (µm)
      - orientation
    * - lanes 0 to 3
-     - 10, 97, 184, 271
-     - 10
+     - 10.368, 96.768, 183.168, 269.568
+     - 10.260
      - R0
    * - lanes 4 to 7
-     - 10, 97, 184, 271
-     - 235
+     - 10.368, 96.768, 183.168, 269.568
+     - 231.660
      - MX
    * - spine
-     - 0 to 356
-     - 145 to 235
+     - 0 to 354.618
+     - 143.100 to 231.660
      -
 
-Each partition is 75 x 135 µm with its signal-pin edge on its north side. Row 1
-copies are mirrored about the x axis, so every pin edge faces the spine and the
-west-to-east pin order is the same in both rows. The vertical channels between
-partitions are 12 µm wide.
+Each partition is 74.628 x 132.840 µm (section Partition area) with its
+signal-pin edge on its north side. Row 1 copies are mirrored about the x axis,
+so every pin edge faces the spine and the west-to-east pin order is the same
+in both rows. The columns step by 86.4 µm, a multiple of the 0.432 µm grid
+common to the sites and the M3 and M5 tracks, so the vertical channels
+between partitions are 11.772 µm wide. The floorplan script stops if a
+channel is wider than 12 µm.
 
 Partition
 ~~~~~~~~~
@@ -1281,8 +1285,9 @@ and the stock 1.6 µm mesh is estimated near 4%.
 Threshold-voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
 
-SLVT cells may be at most 35% of the instances at each level, about 7,350 in a
-partition of 21,000 cells and 5,600 in the top's 16,000. Synthesis maps to RVT
+SLVT cells may be at most 35% of the instances at each level, about 5,100 of
+a partition's 14,700 placed cells and 19,300 of the top's 55,100 (section
+Measured size). Synthesis maps to RVT
 cells, and LVT and SLVT cells are used only by timing repair.
 
 ECO margin
@@ -1299,12 +1304,14 @@ slack on every path. The first routed database, timed on the derived kit,
 checks the estimate.
 
 The ECO may change at most 6% of a partition's instances besides banned-cell
-swaps, 1,260 of 21,000. Swapping a banned drive-1 flip-flop for the drive-2
+swaps. The sign-off figure counts against the synthesized cells, about 11,800,
+so the budget is about 700 instances. Swapping a banned drive-1 flip-flop for the drive-2
 flip-flop of the same threshold costs little speed and adds 0.015 µm². A
 three-high AOI or OAI cell becomes two cells and adds about 0.08 µm². If every
 one of an estimated 3,500 flip-flops and a tenth of the other cells were
-banned, the swaps would need about 50 + 140 = 190 µm², 4% of the partition's
-4,405 µm² of free placeable area. A path whose slack the added stage consumes
+banned, the swaps would need about 50 + 140 = 190 µm², 4.7% of the
+partition's 4,050 µm² of free placeable area (9,470 µm² of core less
+3,220 µm² of macros and halos and 2,200 µm² of cells). A path whose slack the added stage consumes
 is repaired by resizing within the 6%.
 
 Kit update
@@ -1470,7 +1477,9 @@ Power
 
 Power is the sign-off command's figure ``power_mw`` on the bench's sustained
 workload at TT, with the activity of the final netlist and extracted
-parasitics. The top's figure holds each partition at its own sign-off figure,
+parasitics. The SRAM's power comes from its single-corner model and from the
+limits' fixed allowance, so every figure that holds it, the goals included,
+is an estimate. The top's figure holds each partition at its own sign-off figure,
 so the eight partitions are most of it. Release 1.0 measured 27.33 mW in a
 partition and 231.12 mW at the top (run r18), split as below (run r19).
 
@@ -1511,11 +1520,14 @@ move. The cells' own part is 4.02 mW in a partition and 12.46 mW in the top.
 Targets
 ~~~~~~~
 
-Release 1.1 holds the top at 173.3 mW, 25% below release 1.0. A cut of 25% at
-each level would not add up, because the top's figure holds the partitions':
-eight partitions at 20.5 mW and the top's own 12.46 mW give 176.5 mW. The
-top's own cells therefore keep their 12.46 mW as a budget, and each partition
-gets (173.3 - 12.46) / 8 = 20.1 mW, base and ECO'd. Both figures stand as
+Release 1.1 holds the top at 173.3 mW, 25% below release 1.0. The top's
+figure holds the partitions', so the two goals are shared out rather than
+each cut by 25%. The top's own cells cannot lose a quarter of their 12.46 mW
+to clock gates alone, so they keep it as their budget: eight partitions at
+20.5 mW and the top's own 12.46 mW would give 176.5 mW. Each partition gets
+(173.3 - 12.46) / 8 = 20.1 mW, base and ECO'd. The kit update adds a little to
+the top's repeaters on M4 to M7, which the measured figures of the ECO'd
+design show to stay well within these goals. Both figures stand as
 goals in the four sign-off configurations. Every other target of release 1.0
 and the base margins for the kit update are held.
 
@@ -1571,50 +1583,94 @@ review, PR2).
 In the partition the bank queue's four entries of 86 bits each take one gate
 each, and 344 registers lose their multiplexers. Its pointers, count and
 credit (8 bits in four groups) stay on the free clock with their enables and
-reset. The top's groups are listed below.
+reset. The partition's other storage, the lane's skid buffer among it, was
+clock-gated from release 1.0 on, and no new gate is placed on a path from the
+decoder ports, whose 160 ps inside the partition leave no room for a gate's
+earlier clock. The top's groups are listed below, each gate taking the
+group's own load condition from the RTL, with the reset added where the
+group has one.
 
 .. list-table:: Gated register groups of the top
    :header-rows: 1
 
    * - unit
-     - groups
+     - group
      - bits
      - gate opens on
    * - ``readout``
-     - start parameters; issue address and count (reset); each bank's read
-       row; the beat's bank and count (reset); the beat's record fields
-     - 38, 27, 8 x 10, 16, 10
-     - a start, an issue, that bank's issue, a block start or a beat
+     - start parameters
+     - 38
+     - a start taken
+   * - ``readout``
+     - issue address and count (reset)
+     - 27
+     - a start's parameters, an issue, or the reset
+   * - ``readout``
+     - each bank's read row
+     - 8 x 10
+     - that bank's issue
+   * - ``readout``
+     - the beat's bank and count (reset)
+     - 16
+     - a block taken from the record, a beat formed, or the reset
+   * - ``readout``
+     - the beat's slot and last-beat fields
+     - 10
+     - a block taken from the record
    * - ``tb_tracker``
-     - descriptor fields; multiplier operands and product; read-out start
-       fields; retirement status
-     - 53, 50, 38, 18
-     - their load conditions
+     - descriptor fields
+     - 53
+     - a descriptor taken
+   * - ``tb_tracker``
+     - multiplier operands and product
+     - 50
+     - intake in its check or multiply state
+   * - ``tb_tracker``
+     - read-out start fields
+     - 38
+     - a read-out start loaded
+   * - ``tb_tracker``
+     - retirement status
+     - 18
+     - the retirement wait, shut in reset as before
    * - ``round_robin_arbiter``
      - grant mask (reset), eight in the crossbar and one for the reports
      - 8 x 9, 8
      - a grant or the reset
    * - ``axil_slave`` (``axi_clk``)
-     - write address; read address; write data and strobe; request type and
-       address; read answer with its response (reset)
-     - 10, 10, 9, 11, 34
-     - their handshakes, the answer on its arrival or the reset
+     - write address; read address
+     - 10, 10
+     - the address handshake
+   * - ``axil_slave`` (``axi_clk``)
+     - write data and strobe
+     - 9
+     - the data handshake
+   * - ``axil_slave`` (``axi_clk``)
+     - request type and address
+     - 11
+     - a read or write sent to the core
+   * - ``axil_slave`` (``axi_clk``)
+     - read answer and response (reset)
+     - 34
+     - a read answered, by the core or with SLVERR while the core is down, or the AXI reset
    * - ``control_registers``
      - read answer
      - 32
      - a register read
 
 In all 516 of the top's 1,165 enable-multiplexer registers move behind 31
-gates. The 651 that remain are groups below 8 bits (FIFO pointers and counts,
-state registers) and per-bit registers such as the slots' status bits, whose
-bits each have their own condition.
+gates. 649 remain, groups below 8 bits (FIFO pointers and counts, state
+registers) and per-bit registers such as the slots' status bits, whose bits
+each have their own condition, and synthesis keeps an enable on two bits
+inside gated groups (``issue_address[0]`` and ``beat_bank[0]``, which a
+step of two leaves unchanged), so the netlist has 651.
 
 Other causes
 ~~~~~~~~~~~~
 
 Of the cells that remain, the top's repeaters are the largest part
 (5.43 mW, 3.34 mW of them on the decoder-stream wires that run to the
-partitions), followed by the clock trees. Those repeaters drive the long
+partitions), followed by the registers and the clock tree. Those repeaters drive the long
 wires whose delay the decoder budgets leave no room to add to, so this
 release does not change them. Registers loaded in cycles where nothing reads
 them were not searched for, and threshold voltages were not traded for
