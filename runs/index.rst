@@ -280,3 +280,53 @@ gives its cause, fix and figures.
      - 0
      - 9,736 (top cells)
      - `r18 release sign-off <r18_release_signoff.rst>`_
+   * - r19
+     - lanebank, deseg
+     - power breakdown of run r18's sign-off, no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r19 power baseline <r19_power_baseline.rst>`_
+   * - r20
+     - lanebank
+     - gated SRAM clocks and bank queue, whole sign-off (record moved)
+     - +42.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,754 (cells)
+     - `r20 partition with gated clocks <r20_partition_gated_clocks.rst>`_
+   * - r21
+     - deseg
+     - gated register groups, routed, flat timing
+     - +64.5 (flow)
+     - 0
+     - +13.9 (FF, flow)
+     - 0
+     - 0 router markers
+     - see record
+     - `r21 top with gated registers <r21_top_gated_registers.rst>`_
+   * - r22
+     - deseg
+     - whole sign-off, recorded; levels failed on r20's report
+     - +59.1
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 9,485 (top cells)
+     - `r22 ECO and records <r22_records_and_eco.rst>`_
+   * - r22
+     - lanebank-eco, deseg-eco
+     - ECO on the new base, recorded figures
+     - +37.1, +24.2
+     - 0
+     - +9.4, +13.8 (FF)
+     - 0
+     - n/a
+     - 2,754, 9,488
+     - `r22 ECO and records <r22_records_and_eco.rst>`_
