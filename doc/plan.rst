@@ -1085,18 +1085,19 @@ approach an estimate.
      - placed
    * - ``lanebank``
      - 21,000
-     - 12,309
-     - 14,703
+     - 11,760
+     - 14,688
    * - ``deseg``, without the partitions
      - 16,000
-     - 35,301
-     - 55,146
+     - 36,244
+     - 56,261
    * - whole design, eight partitions and the top
      - 184,000
-     - 133,773
-     - 172,770
+     - 130,324
+     - 173,765
 
-The figures come from run r12. The partition is at ``MERGE_DEPTH`` = 20, the
+The figures are the sign-off command's, from release 1.1's layouts (run
+r22). The partition is at ``MERGE_DEPTH`` = 20, the
 top of its range. Each merge entry adds only about 146 cells, and clock-gated
 storage needs no enable multiplexers, so no depth in range approaches the
 estimate (run r02). The top is more than twice its estimate because it holds

@@ -359,8 +359,14 @@ Not checked
 Mutants
 -------
 
-Two survivors of the sign-off command's mutant check change no port of the
-top, so no bench run can catch them, and each has a proof instead. ``make
+Two survivors of release 1.0's mutant check change no port of the top, so no
+bench run can catch them, and each has a proof instead. The check draws its
+mutants from the RTL, and release 1.1's RTL gave a new draw: the top's
+survivor is still mutant 25, and the partition's draw has none, since the
+realigner's offset gate (mutant 12 of release 1.0) is no longer drawn. Both
+proofs are kept and run in ``make signoff``. The top's release 1.1 draw also
+sets aside one control mutant, an SRAM clock enable of ``u_lanebank7``
+stuck at 1, which only opens the gate in more cycles. ``make
 mutant-proofs`` patches a copy of the RTL with the mutant, starts the original
 and the mutated copy from one power-up state, any state, and proves by
 k-induction that they agree at the mutated unit's ports under all inputs. The
