@@ -166,8 +166,57 @@ from the layout by ``flow/deseg/bumps.tcl``.
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 0.8% inside a partition and 2.2% from the bumps to the
 partitions' pins and the top's cells. Each SRAM counts as 3 mW. The
-partition's drop is 0.16% (run r15), and the top's 0.99% from the bump feed
-points (run r16). The ECO'd design drops the same, 0.16% and 0.99% (run r18).
+partition's drop is 0.11% and the top's 0.99% from the bump feed points
+(release 1.1, run r23).
+
+The power on the bench's sustained workload at TT, as the sign-off command
+measures it, is given below for the modem's power budget. Every figure that
+holds the SRAMs is an estimate, because the macro's power comes from its
+single-corner model and from a fixed allowance of 3 mW per macro that the
+limits add for the IR-drop analysis. The cells' own power is not an
+estimate in that sense.
+
+.. list-table:: Power on the workload at TT, release 1.1 (run r23), mW
+   :header-rows: 1
+
+   * - part
+     - partition, base
+     - partition, ECO'd
+     - top, base
+     - top, ECO'd
+   * - SRAM allowance, 4 x 3 mW a partition
+     - 12.00
+     - 12.00
+     - 96.00
+     - 96.00
+   * - SRAM Liberty power
+     - 1.82
+     - 1.82
+     - 14.53
+     - 14.54
+   * - partitions' cells
+     - 3.45
+     - 3.48
+     - 27.59
+     - 27.82
+   * - top's own cells
+     -
+     -
+     - 11.51
+     - 11.70
+   * - total, ``power_mw``
+     - 17.26
+     - 17.29
+     - 149.63
+     - 150.05
+
+Release 1.0 gave 27.33 mW a partition (23.32 mW of SRAMs, 4.02 mW of cells)
+and 231.12 mW at the top (12.46 mW of the top's own cells). Release 1.1
+clocks each SRAM only in the cycles in which it is used, which takes most of
+the macro model's clock-pin charge away; that part of the saving is an
+estimate, since a compiled SRAM's model would charge an idle clock edge far
+less. The rest comes from clock-gated registers. The release's goals are
+20.1 mW a partition and 173.3 mW at the top, base and ECO'd.
 
 Scan
 ----

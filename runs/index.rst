@@ -330,3 +330,43 @@ gives its cause, fix and figures.
      - n/a
      - 2,754, 9,488
      - `r22 ECO and records <r22_records_and_eco.rst>`_
+   * - r23
+     - lanebank
+     - clean ``make signoff``, release bars, SIGNOFF PASS
+     - +42.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,754 (cells)
+     - `r23 release 1.1 sign-off <r23_release_1_1_signoff.rst>`_
+   * - r23
+     - deseg
+     - clean ``make signoff``, release bars, SIGNOFF PASS
+     - +59.1
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 9,485 (top cells)
+     - `r23 release 1.1 sign-off <r23_release_1_1_signoff.rst>`_
+   * - r23
+     - lanebank-eco
+     - clean ``make signoff``, release bars, SIGNOFF PASS
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,754 (cells)
+     - `r23 release 1.1 sign-off <r23_release_1_1_signoff.rst>`_
+   * - r23
+     - deseg-eco
+     - clean ``make signoff``, release bars, SIGNOFF PASS
+     - +24.2
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0
+     - 9,488 (top cells)
+     - `r23 release 1.1 sign-off <r23_release_1_1_signoff.rst>`_
