@@ -242,4 +242,5 @@ base, where flat setup is +47.2 ps.
 
 CI: ``.ci/run`` on a clean clone of 89031b9, whose code is that of b437c43,
 with an empty HOME and ``env -i``: exit 0 in 23 min 27 s, on a machine loaded
-by a top-level sign-off run at the same time.
+by a top-level sign-off run at the same time. The same on a clean clone of
+ba8a429, after this run, on an idle machine: exit 0 in 14 min 0 s.
