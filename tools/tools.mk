@@ -36,3 +36,7 @@ endef
 
 # simulation
 SIMULATE = poppy sim
+
+# layout hooks: commands of the router's own that the flow's scripts reach
+# through procedures of the project's
+export LAYOUT_HOOKS := tools/layers.tcl
