@@ -58,9 +58,11 @@ export PLATFORM_DIR TECH_LEF SETRC_TCL DONT_USE_FILE THREADS
 # a layout stage reads its level's scripts, but for the other stages' main
 # ones, and the common steps; the stages after placement time two corners
 LAYOUT_STAGES := floorplan place cts route finish
-LAYOUT_COMMON := flow/common/load.tcl flow/common/checks.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+LAYOUT_COMMON := flow/common/load.tcl flow/common/checks.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+  flow/common/spares.tcl
+LAYOUT_COMMON_deseg := flow/common/decoder_wires.tcl $(LAYOUT_HOOKS)
 stage_scripts = $(filter-out $(foreach stage,$(filter-out $(2),$(LAYOUT_STAGES)),flow/$(1)/$(stage).tcl), \
-  $(wildcard flow/$(1)/*.tcl)) $(LAYOUT_COMMON)
+  $(wildcard flow/$(1)/*.tcl)) $(LAYOUT_COMMON) $(LAYOUT_COMMON_$(1))
 ROUTE_COMMON := flow/common/corners.tcl flow/common/reports.tcl
 
 # hash of a stage's inputs and settings, rewritten only when they change, so

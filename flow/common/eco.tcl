@@ -1,6 +1,8 @@
 source $env(FLOW_DIR)/common/corners.tcl
 source $env(FLOW_DIR)/common/checks.tcl
 source $env(FLOW_DIR)/common/reports.tcl
+source $env(FLOW_DIR)/common/decoder_wires.tcl
+source $env(LAYOUT_HOOKS)
 read_db $env(BASE_DB)
 set ::clock_tree_built 1
 read_constraints $env(SDC_FILE)
@@ -14,6 +16,31 @@ set block [ord::get_db_block]
 set layers M[$block getMinRoutingLayer]-M[$block getMaxRoutingLayer]
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers 0.25
+
+# spare cells
+# none is swapped, resized or removed; the flip-flops are held too, since
+# their clock tree is built
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spares
+  }
+}
+puts "spare cells held: $spares"
+
+# decoder wires
+# The slew buffers that the repair puts on the top's long decoder wires
+# split them into new nets, which the router would take on any layer. The
+# range is set on every net of the wires before each repair and each
+# routing, traced again from the ports, so that the new nets keep M5 to M7.
+proc hold_decoder_wires {} {
+  if {$::top eq "deseg"} {
+    set_decoder_wire_layers M5 M7
+    set_spine_layers M2 M5
+  }
+}
+hold_decoder_wires
 
 # base layout on the updated extraction rules
 # one set of rules serves both corners, and each corner reads the file on
@@ -111,6 +138,7 @@ proc route_changes {block state stage} {
     incr rerouted
   }
   puts "nets to route: $rerouted"
+  hold_decoder_wires
   global_route -end_incremental
   global_connect
 

@@ -2,11 +2,15 @@ source $env(FLOW_DIR)/common/corners.tcl
 source $env(FLOW_DIR)/common/checks.tcl
 source $env(FLOW_DIR)/common/reports.tcl
 source $env(FLOW_DIR)/deseg/hold.tcl
+source $env(FLOW_DIR)/common/decoder_wires.tcl
+source $env(LAYOUT_HOOKS)
 read_db $env(PLACE_DB)
 read_constraints $env(SDC_FILE)
 source $env(SETRC_TCL)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M2-M7
+set_decoder_wire_layers M5 M7
+set_spine_layers M2 M5
 
 # clock gates
 # as in the partition, the wrapper's drive-1 gate would set much of the

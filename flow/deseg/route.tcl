@@ -2,6 +2,8 @@ source $env(FLOW_DIR)/common/corners.tcl
 source $env(FLOW_DIR)/common/checks.tcl
 source $env(FLOW_DIR)/common/reports.tcl
 source $env(FLOW_DIR)/deseg/hold.tcl
+source $env(FLOW_DIR)/common/decoder_wires.tcl
+source $env(LAYOUT_HOOKS)
 read_db $env(CTS_DB)
 set ::clock_tree_built 1
 read_constraints $env(SDC_FILE)
@@ -15,6 +17,8 @@ set stage $env(STAGE_DIR)
 # any overflow that its rounds cannot remove
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_decoder_wire_layers M5 M7
+set_spine_layers M2 M5
 global_route -congestion_report_file $stage/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage groute
@@ -45,6 +49,8 @@ repair_timing -setup -setup_margin $setup_target -repair_tns 100
 trim_hold_buffers $setup_target 8
 repair_timing -setup -setup_margin $setup_target -repair_tns 100
 detailed_placement
+set_decoder_wire_layers M5 M7
+set_spine_layers M2 M5
 global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing
@@ -87,6 +93,8 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_hold 10
   slow_output_ports $axi_outputs 80 12
   detailed_placement
+  set_decoder_wire_layers M5 M7
+  set_spine_layers M2 M5
   global_route -end_incremental
   global_connect
   detailed_route -output_drc $stage/route_drc.rpt

@@ -41,7 +41,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 # DEF, netlist, constraints and parasitics on the updated rules
 $(ECO_ROOT)/%/final/inputs.sha: $$(call eco_base_db,$$*) $(ECO_KIT_FILES) build/common/dont_use.txt $$(call eco_block_lefs,$$*) \
   $$(foreach corner,SS FF,$$(call eco_block_libs,$$*,$$(corner))) FORCE
-	$(call stamp,$(ECO_BASE)/$*/final/final.odb flow/common/eco.tcl $(ROUTE_COMMON) flow/common/checks.tcl \
+	$(call stamp,$(ECO_BASE)/$*/final/final.odb flow/common/eco.tcl $(ROUTE_COMMON) flow/common/checks.tcl $(LAYOUT_COMMON_deseg) \
 	  constraints/$*.func.sdc $(ECO_KIT_FILES) build/common/dont_use.txt $(call eco_block_lefs,$*) \
 	  $(call eco_block_libs,$*,SS) $(call eco_block_libs,$*,FF),$(TECH_LEF) $(CELL_LEFS) $(call eco_lib_files,$*,SS) $(call eco_lib_files,$*,FF))
 
