@@ -464,6 +464,7 @@ include flow/checks/checks.mk
 include flow/eco/eco.mk
 include flow/checks/proofs.mk
 include flow/power/power.mk
+include flow/metal/bench.mk
 
 # views of the base layouts; where the build folder is the ECO's, as for
 # the own checks on the ECO'd layouts, the ECO's rules make them
