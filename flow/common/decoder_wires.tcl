@@ -7,52 +7,76 @@ proc repeater {master} {
   regexp {^(BUF|INV|HB)} [$master getName]
 }
 
-proc decoder_wire_nets {} {
-  set block [ord::get_db_block]
+# one port's nets, up to the partition pins
+proc decoder_port_nets {port} {
+  set forward [expr {[$port getIoType] eq "INPUT"}]
   set found [dict create]
-  set ports 0
-  foreach port [$block getBTerms] {
-    if {![string match dec_* [$port getName]]} continue
-    incr ports
-    set forward [expr {[$port getIoType] eq "INPUT"}]
-    set frontier [list [$port getNet]]
-    set reached 0
-    while {[llength $frontier]} {
-      set next {}
-      foreach net $frontier {
-        if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
-        dict set found [$net getName] $net
-        foreach term [$net getITerms] {
-          set inst [$term getInst]
-          set master [$inst getMaster]
-          if {[$master isBlock]} {
-            incr reached
-            continue
-          }
-          if {![repeater $master]} continue
-          if {$forward && [$term isInputSignal]} {
-            foreach other [$inst getITerms] {
-              if {[$other isOutputSignal]} {
-                lappend next [$other getNet]
-              }
+  set frontier [list [$port getNet]]
+  set reached 0
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
+      dict set found [$net getName] $net
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          incr reached
+          continue
+        }
+        if {![repeater $master]} continue
+        if {$forward && [$term isInputSignal]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend next [$other getNet]
             }
-          } elseif {!$forward && [$term isOutputSignal]} {
-            foreach other [$inst getITerms] {
-              if {[$other isInputSignal]} {
-                lappend next [$other getNet]
-              }
+          }
+        } elseif {!$forward && [$term isOutputSignal]} {
+          foreach other [$inst getITerms] {
+            if {[$other isInputSignal]} {
+              lappend next [$other getNet]
             }
           }
         }
       }
-      set frontier $next
     }
-    if {!$reached} {
-      error "decoder wires: [$port getName] reaches no partition pin"
+    set frontier $next
+  }
+  if {!$reached} {
+    error "decoder wires: [$port getName] reaches no partition pin"
+  }
+  dict values $found
+}
+
+proc decoder_wire_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach port [$block getBTerms] {
+    if {![string match dec_* [$port getName]]} continue
+    foreach net [decoder_port_nets $port] {
+      dict set found [$net getName] $net
     }
   }
-  if {!$ports} {
+  if {![dict size $found]} {
     error "decoder wires: no dec_ ports"
+  }
+  dict values $found
+}
+
+# the nets of one lane's decoder stream
+proc lane_nets {lane} {
+  set found [dict create]
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {![regexp {^dec_([a-z]+)\[(\d+)\]$} [$port getName] -> field bit]} continue
+    set width [dict get {valid 1 ready 1 last 1 data 64 tb 4 index 6} $field]
+    if {$bit / $width != $lane} continue
+    foreach net [decoder_port_nets $port] {
+      dict set found [$net getName] $net
+    }
+  }
+  if {![dict size $found]} {
+    error "decoder wires: no nets of lane $lane"
   }
   dict values $found
 }

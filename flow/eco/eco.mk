@@ -172,3 +172,32 @@ doc/images/%_eco_routed.png: $(ECO_ROOT)/%/final/final.def flow/common/image.tcl
 	  CELL_LEFS='$(CELL_LEFS) $(call eco_block_lefs,$*)' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(ECO_ROOT)/$*/image_doc.log 2>&1 \
 	  || { tail -20 $(ECO_ROOT)/$*/image_doc.log; exit 1; }
+
+# decoder streams of lanes 3 and 7 in flat timing, on the base and on the
+# ECO'd layouts, the top's route of each wire included
+DECODER_LANES := $(ECO_ROOT)/checks/decoder
+decoder_session = CORNER=$(1) ROLE=$(flat_role_$(1)) LIB_FILES='$(call cell_libs,$(1)) $(MACRO_LIBS)' \
+  NETLISTS='$(2)/lanebank/final/lanebank.v $(2)/deseg/final/deseg.v' DESIGN_TOP=deseg CLOCK_TREE=1 \
+  SDC_FILE=constraints/deseg.func.sdc TOP_SPEF=$(2)/deseg/final/deseg_$(1).spef \
+  BLOCK_SPEFS='lanebank $(2)/lanebank/final/lanebank_$(1).spef' SUMMARY=$(3) REPORT_DIR=$(dir $(3)) \
+  PARASITICS=$(2)/deseg/final/deseg_$(1).spef timeout $(CHECK_TIMEOUT) $(PNR) -log $(basename $(3)).log \
+  flow/kit/flat_paths.tcl > /dev/null || { tail -5 $(basename $(3)).log; exit 1; }
+
+.PHONY: decoder-lanes
+decoder-lanes: $(foreach root,base eco,$(DECODER_LANES)/$(root)/deseg.SS.txt)
+	@for root in base eco; do echo "$$root:"; grep '^dec_lane' $(DECODER_LANES)/$$root/deseg.SS.txt; done
+
+$(DECODER_LANES)/%/deseg.SS.txt: FORCE
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call decoder_session,SS,$(if $(filter base,$*),$(ECO_BASE),$(ECO_ROOT)),$@)
+
+# layers of the decoder wires of lanes 3 and 7 in the routed databases
+.PHONY: decoder-layers
+decoder-layers: $(foreach root,base eco,$(DECODER_LANES)/$(root)/layers.txt)
+
+$(DECODER_LANES)/%/layers.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$*:"
+	@LAYOUT_DB=$(if $(filter base,$*),$(ECO_BASE),$(ECO_ROOT))/deseg/final/final.odb REPORT_FILE=$@ \
+	  $(PNR) -log $(@D)/layers.log flow/checks/decoder_layers.tcl > /dev/null || { tail -5 $(@D)/layers.log; exit 1; }
+	@cat $@

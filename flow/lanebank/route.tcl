@@ -51,7 +51,12 @@ estimate_parasitics -global_routing
 report_stage groute
 
 # repair on the global routes
+# scan_en is a constant in the functional constraints, so its buffer tree
+# gets no slew repair there; it is repaired with the port left free
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
