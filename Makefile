@@ -462,6 +462,7 @@ ci-early: $(B)/lanebank/place/place.odb $(B)/deseg/synth/netlist.v views-laneban
 # the project's own sign-off scripts
 include flow/checks/checks.mk
 include flow/eco/eco.mk
+include flow/metal/metal.mk
 include flow/checks/proofs.mk
 include flow/power/power.mk
 
