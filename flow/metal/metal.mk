@@ -6,6 +6,7 @@
 METAL_ROOT ?= $(B)/metal-eco
 METAL_START ?= $(ECO_ROOT)/deseg/final/final.odb
 METAL_START_NETLIST ?= $(dir $(METAL_START))deseg.v
+METAL_START_DEF ?= $(dir $(METAL_START))final.def
 METAL_RTL := $(METAL_ROOT)/rtl
 METAL_TOP := $(METAL_ROOT)/deseg
 
@@ -15,10 +16,11 @@ $(error the metal-only ECO runs with KIT=base)
 endif
 endif
 
-.PHONY: metal-eco metal-eco-synth metal-eco-diff metal-eco-views metal-eco-tb metal-eco-frozen-selftest \
-  xprop-metal xprop-metal-selftest
+.PHONY: metal-eco metal-eco-synth metal-eco-diff metal-eco-diff-selftest metal-eco-views metal-eco-tb \
+  metal-eco-frozen-selftest xprop-metal xprop-metal-selftest
 
 metal_rtl_files = $(shell tclsh flow/common/rtl_files.tcl $(METAL_RTL) deseg $(BLOCKS_deseg))
+metal_sim_files = $(shell tclsh flow/common/rtl_files.tcl $(METAL_RTL) deseg)
 
 # patched copies of the RTL and the testbench
 $(METAL_RTL)/patched.txt: eco/rtl.patch $(wildcard rtl/*.sv)
@@ -68,7 +70,7 @@ xprop-metal: $(METAL_XPROP)/pass.txt
 	@cat $<
 
 $(METAL_XPROP)/pass.txt: $(METAL_RTL)/patched.txt $(METAL_XPROP)/xprop_tb.sv $(CELL_MODELS)
-	@printf '%s\n' $(call metal_rtl_files) $(CELL_MODELS) $(METAL_XPROP)/xprop_tb.sv > $(@D)/files.f
+	@printf '%s\n' $(call metal_sim_files) $(CELL_MODELS) $(METAL_XPROP)/xprop_tb.sv > $(@D)/files.f
 	@timeout $(CHECK_TIMEOUT) $(call rtl_simulate,$(@D)/files.f,xprop_tb) > $(@D)/run.log 2>&1 \
 	  || { grep -v warning $(@D)/run.log | tail -30; exit 1; }
 	@grep -q '^XPROP PASS' $(@D)/run.log || { tail -30 $(@D)/run.log; exit 1; }
@@ -180,3 +182,39 @@ $(METAL_VIEWS)/deseg_%.lib: $(METAL_VIEWS)/inputs.sha
 	  $(eco_environment) $(PNR) -log $(@D)/views_$*.log flow/common/views.tcl > /dev/null || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 $(METAL_VIEWS)/deseg.lef: $(METAL_VIEWS)/deseg_SS.lib ;
+
+# The frozen check must fail the stage run again in a folder of its own
+# with one spare moved by a site.
+METAL_FROZEN_SELFTEST := $(METAL_ROOT)/frozen-selftest
+
+metal-eco-frozen-selftest: $(METAL_DIFF)/changes.txt
+	@$(MAKE) --no-print-directory METAL_FINAL=$(METAL_FROZEN_SELFTEST)/deseg/final METAL_MOVE_ONE_CELL=1 \
+	  $(METAL_FROZEN_SELFTEST)/deseg/final/final.def
+	@rm -rf $(METAL_FROZEN_SELFTEST)/signoff
+	@if signoff run signoff/deseg-metal-eco.toml -D root=$(METAL_FROZEN_SELFTEST) -D start=$(METAL_START_DEF) --only frozen \
+	  --out $(METAL_FROZEN_SELFTEST)/signoff -v > $(METAL_FROZEN_SELFTEST)/signoff.log 2>&1; then \
+	  cat $(METAL_FROZEN_SELFTEST)/signoff.log; echo "the frozen check passed a layout with a moved cell"; exit 1; fi
+	@grep -q '^FAIL  *frozen' $(METAL_FROZEN_SELFTEST)/signoff.log && grep -q 'cells_moved=1' $(METAL_FROZEN_SELFTEST)/signoff.log \
+	  || { tail -20 $(METAL_FROZEN_SELFTEST)/signoff.log; echo "the frozen check failed for another reason"; exit 1; }
+	@grep '^FAIL  *frozen\|fail base_layers\|^figures' $(METAL_FROZEN_SELFTEST)/signoff.log
+
+# The difference must fail on a layout netlist that lacks a register which
+# the patched netlist reads, and on one with the drivers of two outputs
+# exchanged, whose old functions no single gate turns into the new ones.
+METAL_DIFF_SELFTEST := $(METAL_DIFF)/selftest
+
+# $(1) case, $(2) sed script on the layout netlist, $(3) expected message
+define metal_diff_selftest_case
+	@sed '$(2)' $(METAL_START_NETLIST) > $(METAL_DIFF_SELFTEST)/$(1).v
+	@cmp -s $(METAL_DIFF_SELFTEST)/$(1).v $(METAL_START_NETLIST) && { echo "no change made for $(1)"; exit 1; } || true
+	@if python3 flow/metal/netlist_diff.py --synth $(METAL_SYNTH)/netlist.v --layout $(METAL_DIFF_SELFTEST)/$(1).v \
+	  --lib $(call eco_lib_files,deseg,SS) --hold scan_en=0 --ignore 'scan_out*' --changes $(METAL_DIFF_SELFTEST)/$(1).txt \
+	  > $(METAL_DIFF_SELFTEST)/$(1).log 2>&1; then echo "the difference mapped a bad layout netlist ($(1))"; exit 1; fi
+	@grep -m1 '$(3)' $(METAL_DIFF_SELFTEST)/$(1).log || { tail -5 $(METAL_DIFF_SELFTEST)/$(1).log; \
+	  echo "the difference failed for another reason ($(1))"; exit 1; }
+endef
+
+metal-eco-diff-selftest: $(METAL_SYNTH)/netlist.v $(METAL_DIFF)/start.sha flow/metal/netlist_diff.py
+	@rm -rf $(METAL_DIFF_SELFTEST) && mkdir -p $(METAL_DIFF_SELFTEST)
+	$(call metal_diff_selftest_case,renamed,s/u_readout\.u_output\.out_valid\$$_DFF_P_/u_readout.u_output.out_valid_renamed/,which the layout lacks)
+	$(call metal_diff_selftest_case,exchanged,s/\.Y(ro_last)/.Y(exchanged)/; s/\.Y(ro_tb\[0\])/.Y(ro_last)/; s/\.Y(exchanged)/.Y(ro_tb[0])/,no spare gate)
