@@ -152,6 +152,17 @@ proc rewire {term net} {
   $inst setDoNotTouch $held
 }
 
+# a spare's output may sit on a net of its own, which goes once it is
+# left empty
+proc drive {term net} {
+  set unused [$term getNet]
+  rewire $term $net
+  if {$unused ne "NULL" && ![llength [$unused getITerms]] && ![llength [$unused getBTerms]]} {
+    dict unset ::touched [$unused getName]
+    odb::dbNet_destroy $unused
+  }
+}
+
 proc signal_terms {inst direction} {
   set terms {}
   foreach term [$inst getITerms] {
@@ -221,7 +232,7 @@ foreach change $changes {
   lassign [signal_terms $spare input] first second
   set output [lindex [signal_terms $spare output] 0]
   set out_net [new_net eco_[$spare getName]_y]
-  rewire $output $out_net
+  drive $output $out_net
   if {[llength $cut]} {
     set load [[$block findInst [lindex $cut 0]] findITerm [lindex $cut 1]]
     if {[$load getNet] ne $data_net} {
@@ -236,9 +247,7 @@ foreach change $changes {
     set port_cell [$driver getInst]
     set moved [new_net eco_[$spare getName]_a]
     rewire $driver $moved
-    rewire $output $data_net
-    dict unset touched [$out_net getName]
-    odb::dbNet_destroy $out_net
+    drive $output $data_net
     set out_net $data_net
     set data_net $moved
   }
@@ -363,7 +372,7 @@ if {[llength $rebuffer]} {
     set buffer [take_spare buffer [list [centroid [lmap reader $readers {lindex $reader 0}]]]]
     set buffered [new_net eco_[$buffer getName]_y]
     rewire [lindex [signal_terms $buffer input] 0] $net
-    rewire [lindex [signal_terms $buffer output] 0] $buffered
+    drive [lindex [signal_terms $buffer output] 0] $buffered
     foreach reader $readers {
       rewire [lindex $reader 1] $buffered
     }

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Output ports whose function differs between the patched synthesized
-netlist and the routed layout's, each with the one spare gate that makes it,
-written as a change list for the layout stage."""
-
 import argparse
 import gzip
 import random
@@ -207,11 +203,11 @@ def read_verilog(path):
 
 
 def read_statement(statement, netlist):
-    if not statement or statement[0] in ("module", "endmodule", "wire", "assign"):
-        if statement and statement[0] == "assign":
-            raise MappingError("assign statements are not read: " + " ".join(statement))
-        return
-    if statement[0] == "endmodule":
+    if statement and statement[0] == "assign":
+        raise MappingError("assign statements are not read: " + " ".join(statement))
+    if statement and statement[0] == "endmodule":
+        raise MappingError("a netlist of more than one module is not read")
+    if not statement or statement[0] in ("module", "wire"):
         return
     if statement[0] in ("input", "output", "inout"):
         bits = None
@@ -284,7 +280,6 @@ class Design:
                 else:
                     self.loads.setdefault(net, []).append((instance, pin))
         self.support_cache = {}
-        self.register_polarity = {}
 
     def function(self, cell, text):
         key = (cell, text)
@@ -325,7 +320,6 @@ class Design:
         if net in self.support_cache:
             return self.support_cache[net]
         stack = [net]
-        order = []
         while stack:
             current = stack.pop()
             if current in self.support_cache:
@@ -345,7 +339,6 @@ class Design:
                     raise MappingError("cone of %s does not end" % net)
                 continue
             self.support_cache[current] = frozenset().union(*[self.support_cache[item] for item in inputs if item])
-            order.append(current)
         return self.support_cache[net]
 
     def input_net(self, instance, pin):
@@ -464,7 +457,7 @@ def describe(support, value, patterns, mask):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="change list of a metal-only ECO")
     parser.add_argument("--synth", required=True, help="patched synthesized netlist")
     parser.add_argument("--layout", required=True, help="netlist of the routed layout")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files of every cell and block")
