@@ -26,9 +26,11 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [cell_state $inst]
 }
 
-# change list of the netlist difference
+# change list of the netlist difference: for each changed port, the
+# registers that its data reads, and the cuts where one gate makes it
 set classes [dict create]
 set changes {}
+set options [dict create]
 set channel [open $env(CHANGES_FILE)]
 foreach line [split [read $channel] \n] {
   if {[string trim $line] eq ""} continue
@@ -38,6 +40,9 @@ foreach line [split [read $channel] \n] {
     }
     change {
       lappend changes [lrange $line 1 end]
+    }
+    option {
+      dict lappend options [lindex $line 1] [lrange $line 2 end]
     }
     default {
       error "change list: line not understood: $line"
@@ -108,23 +113,26 @@ puts "spares: $spare_count, free by function: [dict map {function insts} $free {
 
 # the nearest free spare of a function, by its summed distance to the
 # points that it is wired to
-proc take_spare {function points} {
-  if {![dict exists $::free $function] || ![llength [dict get $::free $function]]} {
-    error "no free spare of function $function is left"
-  }
+proc nearest_spare {function points} {
   set best ""
-  foreach inst [dict get $::free $function] {
-    set distance 0
-    foreach point $points {
-      set distance [expr {$distance + [distance_um [center $inst] $point]}]
-    }
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  set best_distance ""
+  if {[dict exists $::free $function]} {
+    foreach inst [dict get $::free $function] {
+      set distance 0
+      foreach point $points {
+        set distance [expr {$distance + [distance_um [center $inst] $point]}]
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
     }
   }
-  dict set ::free $function [lsearch -all -inline -not -exact [dict get $::free $function] $best]
-  return $best
+  list $best $best_distance
+}
+
+proc take_spare {spare function} {
+  dict set ::free $function [lsearch -all -inline -not -exact [dict get $::free $function] $spare]
 }
 
 # connections
@@ -202,17 +210,16 @@ foreach change $changes {
 
 global_route -start_incremental
 
-# each changed port: the spare that adds the least wire between the driver
-# of the data net and the cut, where the port's last buffer or the port
-# itself is taken off that net
+# each changed port: the cut nearest the port for which a free spare of its
+# gate is left, and of those spares the one that adds the least wire
+# between the data net's driver and the cell that the cut takes off. The
+# valid reaches the gate through fewer repeaters there than at a cut near
+# the data's register, which lost the read-out ports 20 to 30 ps more in
+# the first runs.
 set used {}
 set users [dict create]
 foreach change $changes {
-  lassign $change port gate cut data class data_name other_name registers
-  set data_net [$block findNet $data]
-  if {$data_net eq "NULL"} {
-    error "$port: no net $data"
-  }
+  lassign $change port registers
   set served {}
   foreach name $registers {
     set register [$block findInst $name]
@@ -221,14 +228,35 @@ foreach change $changes {
     }
     lappend served $register
   }
-  set data_driver [[$data_net getFirstOutput] getInst]
-  if {[llength $cut]} {
-    set cut_point [center [$block findInst [lindex $cut 0]]]
-  } else {
-    lassign [[$block findBTerm $port] getFirstPinLocation] found port_x port_y
-    set cut_point [list $port_x $port_y]
+  set best ""
+  foreach option [lreverse [dict get $options $port]] {
+    lassign $option gate cut_inst cut_pin data class
+    set data_net [$block findNet $data]
+    if {$data_net eq "NULL"} {
+      error "$port: no net $data"
+    }
+    set from [center [[$data_net getFirstOutput] getInst]]
+    if {$cut_inst ne ""} {
+      set to [center [$block findInst $cut_inst]]
+    } else {
+      lassign [[$block findBTerm $port] getFirstPinLocation] found port_x port_y
+      set to [list $port_x $port_y]
+    }
+    set spare [lindex [nearest_spare $gate [list $from $to]] 0]
+    if {$spare ne ""} {
+      set best [list $spare $option]
+      break
+    }
   }
-  set spare [take_spare $gate [list [center $data_driver] $cut_point]]
+  if {$best eq ""} {
+    error "$port: no free spare for any of its cuts"
+  }
+  lassign $best spare option
+  lassign $option gate cut_inst cut_pin data class
+  take_spare $spare $gate
+  set cut [expr {$cut_inst eq "" ? {} : [list $cut_inst $cut_pin]}]
+  set data_net [$block findNet $data]
+  set data_driver [[$data_net getFirstOutput] getInst]
   lassign [signal_terms $spare input] first second
   set output [lindex [signal_terms $spare output] 0]
   set out_net [new_net eco_[$spare getName]_y]
@@ -369,7 +397,11 @@ if {[llength $rebuffer]} {
   foreach class $rebuffer {
     set readers [dict get $users $class]
     set net [dict get $class_nets $class]
-    set buffer [take_spare buffer [list [centroid [lmap reader $readers {lindex $reader 0}]]]]
+    set buffer [lindex [nearest_spare buffer [list [centroid [lmap reader $readers {lindex $reader 0}]]]] 0]
+    if {$buffer eq ""} {
+      error "class $class: no free spare buffer is left"
+    }
+    take_spare $buffer buffer
     set buffered [new_net eco_[$buffer getName]_y]
     rewire [lindex [signal_terms $buffer input] 0] $net
     drive [lindex [signal_terms $buffer output] 0] $buffered

@@ -522,90 +522,122 @@ def main():
         candidates |= layout.cone(port)
     candidates -= layout_netlist["outputs"]
 
-    lines = []
     classes = {}
+    changes = []
     for port, support in changed:
-        # the cut: at the input of the port's buffer or inverter, so that the
-        # port keeps its driver, or else at the port's net itself
-        instance, pin = layout.driver[port]
-        role = one_input(layout, instance)
-        if role:
-            cell_name, pins = layout_netlist["instances"][instance]
-            input_pin = layout.cells[cell_name]["inputs"][0]
-            cut_pin = (instance, input_pin)
-            data = pins[input_pin]
-        else:
-            cut_pin = None
-            data = port
-        invert = role == "inverter"
-
-        # the gate and its second input, found on random patterns
-        patterns, mask = random_patterns(support, generator)
-        target = synth.values([port], patterns, mask)[port] ^ (mask if invert else 0)
-        usable = [net for net in candidates if net != data and layout.support(net) <= support]
-        values = layout.values([data] + usable, patterns, mask)
-        found = None
-        for gate, function in SPARE_GATES.items():
-            matches = [net for net in usable if function(values[data], values[net], mask) == target]
-            if matches:
-                found = (gate, matches)
-                break
-        if not found:
+        options = []
+        for cut_pin, data, invert in cuts(layout, port):
+            option = make_option(synth, layout, port, support, candidates, cut_pin, data, invert, generator)
+            if option:
+                options.append(option)
+        if not options:
             raise MappingError("%s: no spare gate of %s makes the new function from its old one and a net of the layout"
                                % (port, ", ".join(SPARE_GATES)))
-        gate, matches = found
-
-        # the second input takes one function: a port's, else the one that
-        # most nets carry
-        port_values = {}
-        for other in layout_netlist["outputs"]:
-            if layout.support(other) <= support:
-                port_values[other] = layout.values([other], patterns, mask)[other]
-        by_value = {}
-        for net in matches:
-            by_value.setdefault(values[net], []).append(net)
-        signature = max(by_value, key=lambda value: (value in port_values.values(), len(by_value[value])))
-        matches = sorted(by_value[signature])
-        valid_port = next((other for other, value in sorted(port_values.items()) if value == signature), None)
-
-        # proof over every pattern of the cone's leaves
-        for exact, exact_mask in exact_runs(support):
-            new = synth.values([port], exact, exact_mask)[port] ^ (exact_mask if invert else 0)
-            old = layout.values([data] + matches, exact, exact_mask)
-            if SPARE_GATES[gate](old[data], old[matches[0]], exact_mask) != new:
-                raise MappingError("%s: %s of %s and %s holds on random patterns only" % (port, gate, data, matches[0]))
-            for net in matches[1:]:
-                if old[net] != old[matches[0]]:
-                    raise MappingError("%s: %s and %s differ on some pattern" % (port, net, matches[0]))
-
-        number = next((known for known, nets in classes.items() if nets == matches), None)
-        if number is None:
-            number = len(classes) + 1
-            classes[number] = matches
-
-        registers = {name.split(" ", 1)[1]: patterns[name] for name in support if name.startswith("register ")}
-        data_name = describe(layout.support(data), values[data], registers, mask)
-        if data_name.startswith("function"):
-            data_name = "old %s, a %s" % (port, data_name)
-        other_name = "as port " + valid_port if valid_port else describe(layout.support(matches[0]), signature, registers, mask)
-        served = sorted(name.split(" ", 1)[1] for name in layout.support(data) if name.startswith("register "))
-        lines.append((port, gate, cut_pin, data, number, data_name, other_name, served))
+        for option in options:
+            nets = option["second"]
+            number = next((known for known, known_nets in classes.items() if known_nets == nets), None)
+            if number is None:
+                number = len(classes) + 1
+                classes[number] = nets
+            option["class"] = number
+        served = sorted(name.split(" ", 1)[1] for name in support if name.startswith("register ")
+                        and name in layout.support(options[0]["data"]))
+        changes.append((port, served, options))
 
     with open(arguments.changes, "w") as handle:
         for number, nets in sorted(classes.items()):
             handle.write("class %d {%s}\n" % (number, " ".join("{%s}" % net for net in nets)))
-        for port, gate, cut_pin, data, number, data_name, other_name, served in lines:
-            cut = "{%s %s}" % cut_pin if cut_pin else "{}"
-            handle.write("change {%s} %s %s {%s} %d {%s} {%s} {%s}\n" % (port, gate, cut, data, number, data_name, other_name,
-                                                                       " ".join("{%s}" % name for name in served)))
+        for port, served, options in changes:
+            handle.write("change {%s} {%s}\n" % (port, " ".join("{%s}" % name for name in served)))
+            for option in options:
+                cut = option["cut"] or ("", "")
+                handle.write("option {%s} %s {%s} {%s} {%s} %d {%s} {%s}\n" % (port, option["gate"], cut[0], cut[1], option["data"],
+                                                                          option["class"], option["data_name"], option["other_name"]))
 
     print("outputs compared: %d, %d unchanged by truth table, %d unchanged by %d random patterns"
           % (len(ports), unchanged_exact, unchanged_simulated, SIMULATION_BITS))
-    print("outputs changed: %d" % len(changed))
-    for port, gate, cut_pin, data, number, data_name, other_name, served in lines:
-        where = "%s/%s" % cut_pin if cut_pin else "port net"
-        print("  %-14s %s(%s, %s) at %s, second input one of class %d (%d nets)"
-              % (port, gate, data_name, other_name, where, number, len(classes[number])))
+    print("outputs changed: %d" % len(changes))
+    for port, served, options in changes:
+        for index, option in enumerate(options):
+            where = "%s/%s" % option["cut"] if option["cut"] else "port net"
+            print("  %-14s %s(%s, %s) at %s, second input one of class %d (%d nets)"
+                  % (port if index == 0 else "", option["gate"], option["data_name"], option["other_name"], where,
+                     option["class"], len(classes[option["class"]])))
+
+
+def cuts(layout, port):
+    """Where a port's function can be taken off its old driver: at the input
+    of each buffer or inverter of the chain that drives the port, from the
+    port back towards its logic, or else at the port's own net."""
+    found = []
+    net = port
+    invert = False
+    while net in layout.driver:
+        instance, pin = layout.driver[net]
+        role = one_input(layout, instance)
+        if not role:
+            break
+        cell_name, pins = layout.netlist["instances"][instance]
+        input_pin = layout.cells[cell_name]["inputs"][0]
+        invert ^= role == "inverter"
+        found.append(((instance, input_pin), pins[input_pin], invert))
+        net = pins[input_pin]
+    if not found:
+        found.append((None, port, False))
+    found.reverse()
+    return found
+
+
+def make_option(synth, layout, port, support, candidates, cut_pin, data, invert, generator):
+    """The gate and the nets of its second input that make the port's new
+    function from the data net at one cut, found on random patterns and
+    proved on every pattern of the cone's leaves; None where none does."""
+    patterns, mask = random_patterns(support, generator)
+    target = synth.values([port], patterns, mask)[port] ^ (mask if invert else 0)
+    usable = [net for net in candidates if net != data and layout.support(net) <= support]
+    values = layout.values([data] + usable, patterns, mask)
+    found = None
+    for gate, function in SPARE_GATES.items():
+        matches = [net for net in usable if function(values[data], values[net], mask) == target]
+        if matches:
+            found = (gate, matches)
+            break
+    if not found:
+        return None
+    gate, matches = found
+
+    # the second input takes one function: a port's, else the one that
+    # most nets carry
+    port_values = {}
+    for other in layout.netlist["outputs"]:
+        if layout.support(other) <= support:
+            port_values[other] = layout.values([other], patterns, mask)[other]
+    by_value = {}
+    for net in matches:
+        by_value.setdefault(values[net], []).append(net)
+    signature = max(by_value, key=lambda value: (value in port_values.values(), len(by_value[value])))
+    matches = sorted(by_value[signature])
+    valid_port = next((other for other, value in sorted(port_values.items()) if value == signature), None)
+
+    for exact, exact_mask in exact_runs(support):
+        new = synth.values([port], exact, exact_mask)[port] ^ (exact_mask if invert else 0)
+        old = layout.values([data] + matches, exact, exact_mask)
+        if SPARE_GATES[gate](old[data], old[matches[0]], exact_mask) != new:
+            raise MappingError("%s: %s of %s and %s holds on random patterns only" % (port, gate, data, matches[0]))
+        for net in matches[1:]:
+            if old[net] != old[matches[0]]:
+                raise MappingError("%s: %s and %s differ on some pattern" % (port, net, matches[0]))
+
+    registers = {name.split(" ", 1)[1]: patterns[name] for name in support if name.startswith("register ")}
+    data_name = describe(layout.support(data), values[data], registers, mask)
+    if data_name.startswith("function"):
+        data_name = "%sold %s, a %s" % ("inverted " if invert else "", port, data_name)
+    if valid_port:
+        other_name = "as port " + valid_port
+    else:
+        other_name = describe(layout.support(matches[0]), signature, registers, mask)
+    return {"gate": gate, "cut": cut_pin, "data": data, "second": matches, "data_name": data_name,
+            "other_name": other_name}
 
 
 if __name__ == "__main__":
