@@ -35,6 +35,7 @@ $(METAL_ROOT)/tb/patched.txt: eco/tb.patch $(wildcard tb/*)
 	@patch -s --no-backup-if-mismatch -d $(METAL_ROOT) -p1 < eco/tb.patch
 	@grep '^+++ ' eco/tb.patch | sed 's|^+++ [^/]*/||; s|\t.*||' > $@
 
+# the sign-off configuration's bench; the layout does not wait for it
 metal-eco-tb: $(METAL_ROOT)/tb/patched.txt
 
 # synthesis of the patched top, with the partition as a block through its
@@ -152,7 +153,7 @@ $(METAL_FINAL)/final.gds: $(METAL_FINAL)/final.def flow/common/gds.py
 	@mv $(@D)/partial.gds $@
 	@tail -1 $(@D)/gds.log
 
-metal-eco: $(METAL_FINAL)/final.gds $(foreach mode,$(MODES),$(METAL_FINAL)/timing.$(mode).txt) $(METAL_ROOT)/tb/patched.txt
+metal-eco: $(METAL_FINAL)/final.gds $(foreach mode,$(MODES),$(METAL_FINAL)/timing.$(mode).txt)
 	@cat $(METAL_FINAL)/final.txt $(foreach mode,$(MODES),$(METAL_FINAL)/timing.$(mode).txt)
 
 # hand-off views: abstract and timing views one session per corner, from
