@@ -397,9 +397,17 @@ if {[llength $rebuffer]} {
   foreach class $rebuffer {
     set readers [dict get $users $class]
     set net [dict get $class_nets $class]
+    # the widest free buffer of the nearest cluster, since a port-side
+    # cluster holds stronger buffers for this beside its plain ones
     set buffer [lindex [nearest_spare buffer [list [centroid [lmap reader $readers {lindex $reader 0}]]]] 0]
     if {$buffer eq ""} {
       error "class $class: no free spare buffer is left"
+    }
+    regexp {^(spare_.+)_[a-z0-9]+_[0-9]+$} [$buffer getName] -> prefix
+    foreach inst [dict get $free buffer] {
+      if {[string match ${prefix}_* [$inst getName]] && [[$inst getMaster] getWidth] > [[$buffer getMaster] getWidth]} {
+        set buffer $inst
+      }
     }
     take_spare $buffer buffer
     set buffered [new_net eco_[$buffer getName]_y]
