@@ -16,6 +16,28 @@ set layers M[$block getMinRoutingLayer]-M[$block getMaxRoutingLayer]
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers 0.25
 
+# supply grid
+# The sign-off frozen check keeps the cells of the start but not its supply
+# wiring, so the stage compares every shape and via of the supply nets with
+# the start's itself.
+proc supply_shapes {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
+        lappend shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
+set supply_start [supply_shapes $block]
+if {![llength $supply_start]} {
+  error "the start has no supply wiring"
+}
+
 # every cell of the start, fill included, which the change must leave as
 # it is
 proc cell_state {inst} {
@@ -455,6 +477,11 @@ set changed [tcl::mathop::+ {*}[dict values $counts]]
 if {$changed && !([info exists env(MOVE_ONE_CELL)] && $env(MOVE_ONE_CELL))} {
   error "the metal-only change added, removed, resized or moved $changed cells"
 }
+
+if {[supply_shapes $block] ne $supply_start} {
+  error "the supply wiring differs from the start's"
+}
+puts "supply wiring unchanged: [llength $supply_start] shapes"
 
 # routed checks
 set channel [open $stage/metal_drc.rpt]
