@@ -13,9 +13,8 @@ global_placement -density 0.60
 # spare cells
 # Clusters stand along the spine at a 40 um pitch, in two staggered lines at
 # a quarter and three quarters of its height. One more stands beside each
-# output interface's registers and beside the control registers, where late
-# fixes to what the ports show land, with the AXI cluster's flip-flops on
-# axi_clk.
+# output interface and beside the control registers, where late fixes to
+# what the ports show land, with the AXI cluster's flip-flops on axi_clk.
 source $env(FLOW_DIR)/common/spares.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,31 +41,55 @@ foreach line {0 1} {
   }
 }
 
+# An output interface's cluster stands where its outputs leave the rows
+# for their pins, by the port buffers, where a fix cuts in: the read-out's
+# at the spine's east end, the others under the north edge. Its drivers lie
+# behind that, up to 90 um for the read-out's registers. The control
+# registers' cluster stands at their centre.
 proc output_ports {pattern} {
   lmap port [get_ports $pattern -filter "direction == output"] {[ord::get_db_block] findBTerm [get_name $port]}
 }
-set groups [dict create \
-  readout [port_drivers [output_ports ro_*]] \
-  status [port_drivers [output_ports sts_*]] \
-  descriptor [port_drivers [output_ports desc_*]] \
-  axi [port_drivers [output_ports s_axi_*]]]
+proc pin_center {ports} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach port $ports {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {$sum_x / [llength $ports] / $dbu}] [expr {$sum_y / [llength $ports] / $dbu}]
+}
+set edge_margin 6.0
+foreach {name pattern} {readout ro_* status sts_* descriptor desc_* axi s_axi_*} {
+  set ports [output_ports $pattern]
+  set drivers [port_drivers $ports]
+  if {![llength $ports] || ![llength $drivers]} {
+    error "spares: no outputs or drivers found for the $name cluster"
+  }
+  lassign [pin_center $ports] x y
+  set x [expr {min(max($x, $spine_left + $edge_margin), $spine_right - $edge_margin)}]
+  set y [expr {min(max($y, $spine_bottom + $edge_margin), $spine_top - $edge_margin)}]
+  lassign [center_of $drivers] driver_x driver_y
+  set net [expr {$name eq "axi" ? $axi_clock : $clock}]
+  incr spare_count [insert_spare_cluster $name $spare_port_mix $x $y $net]
+  incr clusters
+  puts [format "spares: %s cluster at %.1f %.1f um, %d drivers centred %.1f um away" $name $x $y \
+    [llength $drivers] [expr {hypot($x - $driver_x, $y - $driver_y)}]]
+}
 set control {}
 foreach inst [$block getInsts] {
   if {[string match u_axil_regs.u_registers.* [$inst getName]] && [[$inst getMaster] isSequential]} {
     lappend control $inst
   }
 }
-dict set groups control $control
-dict for {name registers} $groups {
-  if {![llength $registers]} {
-    error "spares: no registers found for the $name cluster"
-  }
-  lassign [center_of $registers] x y
-  set net [expr {$name eq "axi" ? $axi_clock : $clock}]
-  incr spare_count [insert_spare_cluster $name $spare_port_mix $x $y $net]
-  incr clusters
-  puts [format "spares: %s cluster at %.1f %.1f um, beside %d drivers" $name $x $y [llength $registers]]
+if {![llength $control]} {
+  error "spares: no control registers found"
 }
+lassign [center_of $control] x y
+incr spare_count [insert_spare_cluster control $spare_port_mix $x $y $clock]
+incr clusters
+puts [format "spares: control cluster at %.1f %.1f um, beside %d registers" $x $y [llength $control]]
 puts "spares: $spare_count cells in $clusters clusters"
 
 # scan chains, spare flip-flops included
