@@ -480,17 +480,19 @@ endif
 # both layouts. It runs outside CI, goes on past a failing part, and passes
 # only with SIGNOFF PASS everywhere. SIGNOFF_FLAGS=--release applies the
 # release bars.
-SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix -eco,$(LEVELS))
+SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix -eco,$(LEVELS)) deseg-metal-eco
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory all || status=1; \
 	$(MAKE) --no-print-directory eco eco-check || status=1; \
+	$(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-tb || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$$config | tee $(B)/signoff-$$config.log; \
 	  tail -1 $(B)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks checks-selftest power-bench power-bench-selftest power-breakdown power-breakdown-selftest eco-check-selftest kit-eco-selftest mutant-proofs mutant-proofs-selftest || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k metal-checks metal-bench metal-bench-selftest xprop-metal-selftest metal-eco-diff-selftest metal-eco-frozen-selftest decoder-lanes decoder-layers || status=1; \
 	exit $$status

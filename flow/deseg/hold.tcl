@@ -1,11 +1,16 @@
-# hold repair in two-fin buffers
+# hold repair in two-fin SLVT buffers
 # Left to itself the repair delays a path with BUFx4 cells, which give about
 # 17 ps at FF for 42 ps at SS. BUFx2 gives about 13.5 ps for 30 ps, so the
 # same hold costs a tenth less setup and overshoots by less. The decoder
 # inputs, which need about 60 ps of hold delay at FF, lost 30 to 45 ps of
-# setup to the wider cells.
+# setup to the wider cells. The RVT and LVT buffers slow down more from FF
+# to SS than the SLVT ones, so with spares and the decoder wires on M6 the
+# short decoder paths of lanes 0 and 4 were left with 4 to 16 ps of setup
+# by their RVT hold buffers (run r24); the repair takes SLVT ones, as the
+# partition's does at its decoder inputs.
 proc repair_hold {margin} {
-  set wide [get_lib_cells -quiet {*/BUFx3* */BUFx4* */BUFx5* */BUFx6* */BUFx8* */BUFx10* */BUFx12* */BUFx16* */BUFx24*}]
+  set wide [get_lib_cells -quiet {*/BUFx3* */BUFx4* */BUFx5* */BUFx6* */BUFx8* */BUFx10* */BUFx12* */BUFx16* */BUFx24* \
+    */BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
   if {![llength $wide]} {
     error "no buffer wider than BUFx2 in the libraries"
   }

@@ -23,20 +23,18 @@ global_route -congestion_report_file $stage/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage groute
 
-# read-out and status outputs repaired with a margin
+# status outputs repaired with a margin
 # Flat timing counts a port's budget from the mean clock arrival at every
 # register, the partitions' included, and its OCV on clock paths that share
-# little with a top output's launch read the status outputs up to 60 ps
-# worse than the top's own timing does. A later metal-only fix on these
-# ports adds a gate and its wire, about 40 ps. Their budgets of 400 and
-# 450 ps are therefore repaired as if 100 ps longer, until the routed
-# report, which times the constraints as they are.
-proc output_budgets {margin} {
-  set core [at_mean_arrival clk]
-  set_output_delay {*}$core -max [expr {400 + $margin}] [get_ports -filter "direction == output" sts_*]
-  set_output_delay {*}$core -max [expr {450 + $margin}] [get_ports -filter "direction == output" ro_*]
+# little with a top output's launch reads the status outputs up to 60 ps
+# worse than the top's own timing does. A later metal-only fix adds a gate
+# there. Their 400 ps budget is therefore taken as 460 ps for the repair on
+# the global routes, and as it is from the detailed routes on, whose rounds
+# would otherwise pad the decoder inputs' hold again each time.
+proc status_budget {margin} {
+  set_output_delay {*}[at_mean_arrival clk] -max [expr {400 + $margin}] [get_ports -filter "direction == output" sts_*]
 }
-output_budgets 100
+status_budget 60
 
 # repair on the global routes
 # scan_en is a constant in the functional constraints, so its buffer tree
@@ -68,6 +66,7 @@ set_decoder_wire_layers M5 M7
 set_spine_layers M2 M5
 global_route -end_incremental
 global_connect
+status_budget 0
 estimate_parasitics -global_routing
 check_legal
 report_stage groute_repaired
@@ -117,6 +116,5 @@ for {set round 1} {$round <= 3} {incr round} {
   write_spef $stage/route.spef
   read_spef $stage/route.spef
 }
-output_budgets 0
 write_db $stage/route.odb
 report_stage routed

@@ -219,3 +219,25 @@ metal-eco-diff-selftest: $(METAL_SYNTH)/netlist.v $(METAL_DIFF)/start.sha flow/m
 	@rm -rf $(METAL_DIFF_SELFTEST) && mkdir -p $(METAL_DIFF_SELFTEST)
 	$(call metal_diff_selftest_case,renamed,s/u_readout\.u_output\.out_valid\$$_DFF_P_/u_readout.u_output.out_valid_renamed/,which the layout lacks)
 	$(call metal_diff_selftest_case,exchanged,s/\.Y(ro_last)/.Y(exchanged)/; s/\.Y(ro_tb\[0\])/.Y(ro_last)/; s/\.Y(exchanged)/.Y(ro_tb[0])/,no spare gate)
+
+# own checks on the metal-ECO'd top beside the kit-update ECO'd partition,
+# with the base's floorplan and scan chains, which neither ECO changes, and
+# the four-state reset check of the patched RTL
+METAL_SIGNOFF ?= build/signoff
+metal_check_copies = $(METAL_ROOT)/deseg/floorplan/floorplan.def $(METAL_ROOT)/deseg/place/scan_chains.txt
+
+$(METAL_ROOT)/deseg/floorplan/floorplan.def: $(ECO_BASE)/deseg/floorplan/floorplan.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(METAL_ROOT)/deseg/place/scan_chains.txt: $(ECO_BASE)/deseg/place/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: metal-checks
+metal-checks: $(metal_check_copies) $(eco_check_copies)
+	@ln -sfn $(abspath $(ECO_ROOT)/lanebank) $(METAL_ROOT)/lanebank
+	@$(MAKE) --no-print-directory -k B=$(METAL_ROOT) \
+	  TARGET_REPORTS='$(METAL_SIGNOFF)/lanebank-eco/report.json $(METAL_SIGNOFF)/deseg-metal-eco/report.json' \
+	  $(foreach level,$(LEVELS),scan-$(level)) flat-timing targets
+	@$(MAKE) --no-print-directory xprop-metal
