@@ -308,6 +308,17 @@ repair_design
 repair_margins -INF $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_margins $setup_margin $hold_margin
+
+# decoder wires of the top
+# The slew repair also splits the decoder wires of lanes 3 and 7 with
+# single buffers, which the restricted repair above leaves 20 ps short of
+# flat timing's figure, since the partition's model reads those inputs up
+# to 15 ps better than flat timing. The top, whose changes the 6% limit does
+# not bound, is repaired to 35 ps with every move of the repair allowed.
+if {$top eq "deseg" && [worst_slack max] < 35} {
+  repair_timing -setup -setup_margin 35 -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+}
 set rerouted [route_changes $block $state $stage]
 
 # repair on the extracted wires
