@@ -10,6 +10,9 @@ known weaknesses and from the top's sign-off report, each worked through the
 plan as a concrete case before its fix. PR1 to PR3 come from a review by reading
 of the power changes of release 1.1, against the requirements and the plan,
 and PR4 to PR13 from a second such review of the plan's section Power as
+first written. MR1 to MR5 come from a review by reading of the plan for
+spare cells and the metal-only ECO of release 1.2, and MR6 and MR7 from a
+second such review of the plan's section "Spare cells and metal-only ECO" as
 first written. The last column names the bench run or
 the run that covers the fix.
 
@@ -313,3 +316,76 @@ the run that covers the fix.
        11.772 µm, checked by the floorplan script) and the SLVT count the
        measured sizes.
      - top floorplan log (run r21)
+   * - MR1
+     - high
+     - The decoder wires got M5 to M7 only before the base's global routing.
+       The kit-update ECO then split them with slew buffers and routed the
+       new nets on any layer, as in release 1.1, where that stage alone took
+       lane 3 from at least +34.4 to +4.2 ps in flat timing.
+     - The ECO traces the wires again from the ports through the repeaters
+       to the partition pins and sets M5 to M7 on every net before its
+       repair and before each of its routings.
+     - flat timing of the kit-update ECO'd top on lanes 3 and 7, with the
+       layers of those nets from the routed database (run r25)
+   * - MR2
+     - medium
+     - The status fix needs 18 ANDs and a buffer. A cluster of about 20
+       cells of 12 kinds holds about 4 cells that make an AND, so the ECO
+       would draw on clusters 40 and 80 µm away, and an 80 µm unbuffered
+       round trip on M4 costs about 125 ps, not the 15 to 25 ps budgeted.
+     - Port-side clusters beside each output interface's register group and
+       the control registers, with at least 24 cells that make a two-input
+       AND and two buffers (raised to 32 and four by MR6). The output budget
+       is recomputed from the spares used.
+     - spare-use report of the metal-only ECO and ``deseg-metal-eco``
+       port budgets at SS (run r25)
+   * - MR3
+     - medium
+     - A spare flip-flop beside the AXI registers clocked by ``clk`` would
+       sample twice in each ``axi_clk`` cycle. Moving it to ``axi_clk`` in a
+       metal-only fix changes the clock tree's sinks, which the frozen
+       clock-tree check rejects, and leaves an AXI flip-flop on a core chain.
+     - Spare flip-flops are clocked from the tree of the registers beside
+       them, ``axi_clk`` in the AXI cluster, and stitched into that clock's
+       chain.
+     - scan-shift check through every chain with the spares; top scan chain
+       report, chain 17 (run r26)
+   * - MR4
+     - medium
+     - All-RVT spares were chosen so that a later swap to a faster flavour
+       stayed possible. A flavour swap changes implant layers, which a
+       metal-only change excludes, and LVT and SLVT drive-1 flip-flops are
+       banned by the kit update.
+     - Claim dropped. Combinational spares are LVT, flip-flops RVT of drive
+       1, none banned and none SLVT.
+     - kit-update ECO count (no banned instance, no spare changed) and SLVT
+       share at both levels (run r25)
+   * - MR5
+     - medium
+     - The requirements say that every cell serves the function, and about
+       147 spares in a partition and 551 at the top serve none.
+     - Answered, not changed. Spares are the block's means of a metal-only
+       fix, not logic added to reach a size. They are counted and reported
+       apart from the function's cells, left out of the size estimate and
+       held to about 1% of instances.
+     - spare counts and utilization per level in the plan and the README
+       (run r24)
+   * - MR6
+     - low
+     - A port-side cluster is meant for a fix across one 32-bit field, but
+       held 26 cells that make a two-input AND. Gating ``s_axi_rdata`` with
+       its valid needs 32, and the last ones would come from spine
+       clusters up to 60 µm away.
+     - Each port-side cluster holds 32 ``AND2x2`` and four buffers, 52 cells.
+     - top placement's spare report (run r24)
+   * - MR7
+     - low
+     - The frozen keep list of ``deseg-metal-eco`` (base layers, ports, pins,
+       outline, clock tree) leaves out the power grid, which is metal, so a
+       metal-only stage that cut a strap or a via stack while routing would
+       pass it.
+     - The sign-off command's frozen check has no item for the grid. The
+       metal-only stage compares every supply net's shapes with its start
+       and stops on any change, and the configuration's IR-drop and supply
+       checks judge the grid.
+     - metal-only stage log and ``deseg-metal-eco`` sign-off (run r25)

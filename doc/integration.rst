@@ -12,10 +12,16 @@ provide and what it can rely on.
 Views
 -----
 
-``make`` builds every view from the repository. The block comes in two
+``make`` builds every view from the repository. The block comes in three
 versions. The base-closure design is built on the installed kit. The ECO'd
 design is the base design after the kit-update ECO, signed off on the updated
-kit, and is the version to integrate once the modem's top moves to that kit.
+kit. The metal-ECO'd top is the ECO'd top with one functional change made in
+metal and vias alone (section Read-out and status while not valid), and is
+the version to integrate once the modem's top moves to the updated kit. Its
+partitions are the ECO'd ones, unchanged. Both ECOs keep the base layers of
+the block that holds them, its pins, outline and clock tree, so a modem top
+that was laid out on the ECO'd design's abstract takes the metal-ECO'd one
+without change.
 
 .. list-table::
    :header-rows: 1
@@ -23,24 +29,32 @@ kit, and is the version to integrate once the modem's top moves to that kit.
    * - view
      - base closure
      - ECO'd design
+     - metal-ECO'd top
    * - layout, partitions merged in
      - ``build/deseg/final/final.gds``
      - ``build/eco/deseg/final/final.gds``
+     - ``build/metal-eco/deseg/final/final.gds``
    * - abstract
      - ``build/deseg/views/deseg.lef``
      - ``build/eco/deseg/views/deseg.lef``
+     - ``build/metal-eco/deseg/views/deseg.lef``
    * - timing models at SS, TT and FF
      - ``build/deseg/views/deseg_CORNER.lib``
      - ``build/eco/deseg/views/deseg_CORNER.lib``
+     - ``build/metal-eco/deseg/views/deseg_CORNER.lib``
    * - netlist
      - ``build/deseg/final/deseg.v``
      - ``build/eco/deseg/final/deseg.v``
+     - ``build/metal-eco/deseg/final/deseg.v``
    * - parasitics per corner
      - ``build/deseg/final/deseg_CORNER.spef``
      - ``build/eco/deseg/final/deseg_CORNER.spef``
+     - ``build/metal-eco/deseg/final/deseg_CORNER.spef``
    * - constraints per mode
      - ``constraints/deseg.func.sdc``, ``constraints/deseg.shift.sdc``
      - the same files
+     - the same files, and ``build/metal-eco/deseg/final/deseg.sdc`` as the
+       layout was timed
 
 The partition's own views sit beside them under ``build/lanebank`` and
 ``build/eco/lanebank``. Flat timing of the modem's top needs the top's and
@@ -252,3 +266,18 @@ mover must discard a packet that it has not seen end with ``ro_last`` when
 ``ro_valid`` next rises after a reset, and must not wait for the rest of it.
 The transport block of a cut packet gets no status word, and its slot is
 free after the reset.
+
+Read-out and status while not valid
+-----------------------------------
+
+In the base and ECO'd designs, ``sts_data`` and the read-out fields keep
+their last values while their valid is low, and are unknown after reset
+until the first transfer. The metal-ECO'd top drives ``sts_data``,
+``ro_last``, ``ro_tb`` and ``ro_bytes`` to zero in every cycle in which
+their valid is low, from the first cycle after either reset on, so a
+monitor or a data mover that samples these fields outside a transfer sees
+zero instead of a stale word. ``ro_data`` is unchanged and stays
+unspecified while ``ro_valid`` is low. Transfers, their timing and every
+other port are the same in all three versions. Each changed output passes
+one more gate, a spare AND of its port-side cluster, which the metal-ECO'd
+top's timing models include (the plan, section Output budgets).

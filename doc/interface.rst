@@ -425,6 +425,12 @@ then free, and a descriptor for it may follow at once. Status words leave in
 the order in which their TBs retired. Up to 16 status words are queued, and
 ``desc_ready`` stays low while the queue is full.
 
+While ``sts_valid`` is low, ``sts_data`` is not specified in the base design:
+it keeps the last word or an unknown value after reset. The metal-only ECO of
+the top (release 1.2, ``deseg-metal-eco``) drives ``sts_data`` to zero in
+every cycle in which ``sts_valid`` is low, from the first cycle after either
+reset on.
+
 Read-out
 --------
 
@@ -470,6 +476,28 @@ in ceil(A/128) beats. TB bit k is bit k mod 128 of beat k/128. Bytes above
 Every beat but the last has ``ro_bytes`` = 16. Once the data mover holds
 ``ro_ready`` high, beats follow at one per cycle except where a bank is busy
 with writes.
+
+While ``ro_valid`` is low, ``ro_data``, ``ro_last``, ``ro_tb`` and
+``ro_bytes`` are not specified in the base design. In the metal-only ECO of
+the top, ``ro_last``, ``ro_tb`` and ``ro_bytes`` are zero in every cycle in
+which ``ro_valid`` is low, from the first cycle after either reset on, and
+``ro_data`` stays unspecified.
+
+.. list-table:: Outputs while their valid is low
+   :header-rows: 1
+
+   * - outputs
+     - base and kit-update ECO (``deseg``, ``deseg-eco``)
+     - metal-only ECO (``deseg-metal-eco``)
+   * - ``sts_data``
+     - last value, unknown after reset
+     - zero
+   * - ``ro_last``, ``ro_tb``, ``ro_bytes``
+     - last value, unknown after reset
+     - zero
+   * - ``ro_data``
+     - unspecified
+     - unspecified
 
 AXI4-Lite
 ---------

@@ -1677,6 +1677,252 @@ release does not change them. Registers loaded in cycles where nothing reads
 them were not searched for, and threshold voltages were not traded for
 leakage, which is 0.54 mW in a partition and 0.10 mW at the top.
 
+Spare cells and metal-only ECO
+------------------------------
+
+A fix of the delivered block's function after tape-out should need new metal
+and via masks only. The base layouts therefore hold spare cells at both
+levels, and a functional change is made as a metal-only ECO: the spares are
+rewired and only the changed nets are routed, while every cell keeps its
+master, place and orientation, fill included. Release 1.2 adds the spares to
+release 1.1's RTL, which is unchanged, routes the long decoder wires on M5 to
+M7, repeats the kit-update ECO on that base, and then makes one functional
+change of the top as a metal-only ECO of the kit-update ECO'd database.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds the cells that a small fix needs, in fixed numbers:
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - port-side cluster
+   * - ``NAND2x1``, ``NOR2x1``, ``OR2x2``, ``INVx2``, LVT
+     - 2 each
+     - 2 each
+   * - ``AND2x2``, LVT
+     - 2
+     - 32
+   * - ``BUFx2``, LVT
+     - 2
+     - 2
+   * - ``BUFx4``, LVT
+     -
+     - 2
+   * - ``XOR2x1``, ``AO21x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``, LVT
+     - 1 each
+     - 1 each
+   * - ``SDFHx1``, RVT
+     - 2
+     - 2
+   * - ``TIELOx1``, LVT
+     - 1
+     - 1
+   * - total
+     - 20
+     - 52
+
+The flavour is chosen now, since a later change of flavour alters the implant
+layers and is no longer a metal-only change. Combinational spares are LVT, for
+speed at SS. The flip-flops are RVT of drive 1, which the kit update does not
+ban and which do not count as SLVT. None of the cells is banned by the kit
+update. Each cluster's tie-low cell holds every spare input, and the outputs
+of the combinational spares are left open.
+
+The partition has seven clusters. Three stand up the bank's central channel
+between the SRAM stacks, at a sixth, a half and five sixths of the stacks'
+height, and four stand over the lane logic north of the stacks, at a quarter
+and three quarters of its width and height. The top has 17 clusters along the
+spine at a 40 µm pitch, in two lines at a quarter and three quarters of the
+spine's height, the northern line offset by 20 µm. It has one more, port-side
+cluster for each output interface (read-out, status, descriptor ready, AXI)
+and one beside the control registers. A port-side cluster is sized for a fix
+across one 32-bit field: 32 cells that make a two-input AND in one cell, and
+four buffers. It stands where the interface's outputs leave the rows for
+their pins, by the port buffers, where a fix cuts in: the read-out's at the
+spine's east end, the others under the north edge, within 17 µm of their
+drivers but for the read-out's, whose registers lie 76 µm back. The control
+registers' cluster stands at their centre. A spare 80 µm from its cut would
+cost about 125 ps of unbuffered M4 there and back, which the first
+metal-only run showed (run r24).
+
+Spares are inserted after the first global placement, before the scan chains
+are stitched. Each cluster takes the free sites nearest its point, found from
+the rows, the fixed cells, the macros with a 2.5 µm margin and the placement
+blockages, in runs of at most 6 µm with one free site between cells, and is
+then fixed in place (``FIRM``). Timing-driven placement, legalization, the
+clock tree and fill then go round it. Combinational spares and the tie cells
+are ``dont_touch``, so that repair neither sizes nor removes them. Spare
+flip-flops are not, because the tree builder must connect them, and the
+kit-update ECO holds every spare, flip-flops included.
+
+A spare flip-flop is clocked from the root of the tree of the registers beside
+it, ``axi_clk`` in the AXI cluster and ``clk`` everywhere else, and is stitched
+into that clock's scan chain like every other flip-flop. Its functional input
+is tied low. A metal-only change then rewires only D and Q, and the clock
+tree's sinks stay as they are.
+
+Spare cells serve no function of the delivered block until a metal-only fix
+uses them. They are its means of a fix without new base layers, not logic
+added to reach a size. They are counted and reported apart from the
+function's cells (``spares.txt`` of each level's placement), left out of the
+size estimate, and held to about 1% of the instances, 1.07% in the partition
+and 1.35% at the top after placement. Utilization counts cells and macros,
+the partitions among them at the top, over the core. The partition's outline
+is fixed, so its utilization rises by the spares' area alone.
+
+.. list-table:: Spare cells by level after placement, run r24
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - share of instances
+     - utilization with spares
+     - without
+   * - ``lanebank``
+     - 7
+     - 140
+     - 1.07%
+     - 57.19%
+     - 57.02%
+   * - ``deseg``
+     - 22
+     - 600
+     - 1.35%
+     - 66.91%
+     - 66.86%
+
+Decoder wires on M5 to M7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The long decoder-stream nets run from the west-edge ``dec_`` ports to each
+partition's decoder pins and take up to 270 µm of spine. They are found by
+tracing from each port through the repeaters between it and the partition
+pin, forward from an input and backward from ``dec_ready``, and get a
+routing range of M5 to M7, in which M6 carries the east-west run. The range
+is set after the port buffers are placed and before the placement's repair,
+so that the repeaters are placed and sized for that route, and again at the
+clock tree and before each global routing, traced anew each time so that the
+nets behind new buffers are included. A lane's trace that reaches no
+partition pin stops the run.
+
+With the decoder wires held to M6 for their east-west runs, the other long
+nets of the spine that the router also put on M6 overflowed it in the
+western spine, and the decoder wires of lane 7 detoured over M7 through
+about a hundred vias each (run r24). Every other signal net of the top
+that spans more than 20 µm, but for the clocks and the nets of ports, is
+therefore held to M2 to M5, so that its east-west runs take M4 and M6 is
+left to the decoder wires. The top's hold repair takes SLVT buffers, which
+lose less from FF to SS than RVT ones, because the short decoder paths of
+lanes 0 and 4 were left with 4 to 16 ps of setup by their RVT hold delays.
+Each input's buffer is also moved to the rows'
+nearest point to its pin after the placement's repair and held there,
+because the repair had left some of them up to 230 µm east of their pins,
+so that the held port net ran unbuffered across the spine.
+
+The kit-update ECO's slew repair splits these nets with new buffers. In
+release 1.1 the new nets took any layer, and that stage alone took the flat
+setup of lane 3 from at least +34.4 to +4.2 ps (design review, MR1). The ECO
+therefore traces the wires again and sets the same range before its repair
+and before each of its routings. The result is judged after the ECO by the
+flat setup of lanes 3 and 7 at SS, which must be at least +20 ps.
+
+Metal-only functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first change made this way is a change of the top's outputs. In every
+cycle in which ``ro_valid`` is low, ``ro_last``, ``ro_tb`` and ``ro_bytes`` are
+zero, and in every cycle in which ``sts_valid`` is low, ``sts_data`` is zero,
+from the first cycle after either reset on. Release 1.1 holds stale values
+there between transfers, unknown after reset. ``ro_data`` is not changed. The
+RTL change is one two-input AND of each bit with its valid at the output,
+28 in all (``ro_last``, the four bits of ``ro_tb``, the five of ``ro_bytes``
+and the 18 live bits of ``sts_data``, whose bits 31 to 18 are constant zero).
+
+The change is a patch in ``eco/`` that make applies to a copy of the RTL, and
+the testbench's new checks are a patch applied to a copy of the testbench.
+The metal-only stage works on the kit-update ECO'd top:
+
+#. The patched RTL is synthesized as the base is.
+#. A script compares the patched netlist with the ECO'd layout's netlist and
+   lists each output whose logic changed, with the new logic in terms of
+   registers and ports that both hold.
+#. Each gate of that logic is taken from the nearest free spare of its
+   function, found by query of the spare cells' names and places. A valid
+   signal gets a spare buffer only if its new load needs one.
+#. The spares' pins are disconnected from their tie net and joined to the
+   signals, and the changed nets alone are routed incrementally.
+#. Extraction, timing, the GDS and the hand-off views follow as in the
+   kit-update ECO.
+
+No cell is added, removed, moved or resized, fill included, so only metal and
+via shapes change. The stage writes a report of every spare used, with its
+cluster and its distance to the register that it serves.
+
+The change has its own sign-off configuration, ``deseg-metal-eco``, under the
+updated kit, with the same limits and the power goal of 173.3 mW. Its frozen
+start is the kit-update ECO'd top, and it keeps the base layers, ports, pins,
+their order, the outline and the clock tree. Its equivalence is proved
+against the synthesized patched RTL, its bench is the patched testbench, its
+mutants and coverage are drawn from the patched RTL, and its four-state reset
+check requires the changed outputs to be known after reset. The partition is
+not changed and hands off as its kit-update ECO.
+
+Output budgets
+~~~~~~~~~~~~~~
+
+The read-out outputs have 450 ps outside the block and the status outputs
+400 ps, which leaves 1,000 - 450 - 30 = 520 ps and 570 ps inside, less OCV.
+An AND of the port-side cluster adds about 15 to 25 ps at SS, plus the wire
+from the port's driver to the cluster and back onto the port's path. Hold at
+the outputs only gains. The budget is recomputed from the spares that the ECO
+used and their distances below, and the ECO's sign-off timing confirms it.
+
+Flat timing counts a port's budget from the mean clock arrival at every
+register, the partitions' included, and its OCV on clock paths that share
+little with a top output's launch reads the status outputs up to 60 ps
+worse than the top's own timing. The base's routing therefore repairs the
+status outputs on the global routes as if their budget were 60 ps shorter,
+which also leaves room for the gate of a later fix. From the detailed
+routes on they are timed as constrained, because each extracted round
+also repairs hold, which costs the short decoder paths setup. The
+constraints stay as they are.
+
+.. list-table:: Spares used by the metal-only ECO and output slack at SS, run r25
+   :header-rows: 1
+
+   * - outputs
+     - spares
+     - clusters
+     - gate to its cut
+     - gate to the cell it drives
+     - slack before, after (ps)
+   * - ``ro_last``, ``ro_tb``, ``ro_bytes``
+     - 10 ``AND2x2``
+     - read-out
+     - 21 to 43 µm
+     - 16 to 19 µm
+     - +171 to +232, +75 to +77
+   * - ``sts_data[17:0]``
+     - 18 ``AND2x2``
+     - status (12), descriptor ready (6)
+     - 0.4 to 25 µm
+     - 5 to 7 µm
+     - +91 to +125, +62 to +101
+
+The stage's timing counts the output budgets from the top's mean clock
+arrival. Each read-out field now ends on the path of ``ro_valid``, which
+reaches its ten gates over one net 27 µm from their centre, so all ten read
++75 to +77 ps. The status gates cost their ports 20 to 37 ps, about the
+gate and the 5 to 7 µm to the port buffer. Neither valid needed a spare
+buffer. Both interfaces keep more than 60 ps, so the budgets of 450 and
+400 ps outside the block stand, and the sign-off timing of
+``deseg-metal-eco`` judges them.
+
 Protocol models
 ---------------
 
