@@ -494,5 +494,5 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory -k checks checks-selftest power-bench power-bench-selftest power-breakdown power-breakdown-selftest eco-check-selftest kit-eco-selftest mutant-proofs mutant-proofs-selftest || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory -k metal-checks metal-bench metal-bench-selftest xprop-metal-selftest metal-eco-diff-selftest metal-eco-frozen-selftest decoder-lanes decoder-layers || status=1; \
+	$(MAKE) --no-print-directory -k metal-checks metal-bench metal-bench-selftest xprop-metal-selftest metal-eco-diff-selftest metal-eco-frozen-selftest metal-eco-supply-selftest decoder-lanes decoder-layers || status=1; \
 	exit $$status

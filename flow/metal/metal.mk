@@ -122,7 +122,7 @@ $(METAL_FINAL)/inputs.sha: $(METAL_DIFF)/changes.txt FORCE
 $(METAL_FINAL)/final.def: $(METAL_FINAL)/inputs.sha
 	@echo "metal-only ECO of deseg from $(METAL_START)"
 	@$(metal_environment) STAGE_DIR=$(@D) START_DB=$(METAL_START) CHANGES_FILE=$(METAL_DIFF)/changes.txt \
-	  RULES_FILE=$(ECO_KIT)/rcx_patterns.rules MOVE_ONE_CELL=$(METAL_MOVE_ONE_CELL) \
+	  RULES_FILE=$(ECO_KIT)/rcx_patterns.rules MOVE_ONE_CELL=$(METAL_MOVE_ONE_CELL) CUT_SUPPLY=0 \
 	  $(PNR) -log $(@D)/metal.log flow/metal/metal_eco.tcl > /dev/null || { tail -20 $(@D)/metal.log; exit 1; }
 	@cat $(@D)/final.txt $(@D)/spares.txt
 
@@ -241,3 +241,17 @@ metal-checks: $(metal_check_copies) $(eco_check_copies)
 	  TARGET_REPORTS='$(METAL_SIGNOFF)/lanebank-eco/report.json $(METAL_SIGNOFF)/deseg-metal-eco/report.json' \
 	  $(foreach level,$(LEVELS),scan-$(level)) flat-timing targets
 	@$(MAKE) --no-print-directory xprop-metal
+
+# The stage must stop when a supply shape differs from its start's: it runs
+# again in a folder of its own with one VSS shape taken off.
+METAL_SUPPLY_SELFTEST := $(METAL_ROOT)/supply-selftest
+
+.PHONY: metal-eco-supply-selftest
+metal-eco-supply-selftest: $(METAL_DIFF)/changes.txt
+	@rm -rf $(METAL_SUPPLY_SELFTEST) && mkdir -p $(METAL_SUPPLY_SELFTEST)
+	@if $(metal_environment) STAGE_DIR=$(METAL_SUPPLY_SELFTEST) START_DB=$(METAL_START) CHANGES_FILE=$(METAL_DIFF)/changes.txt \
+	  RULES_FILE=$(ECO_KIT)/rcx_patterns.rules MOVE_ONE_CELL=0 CUT_SUPPLY=1 \
+	  $(PNR) -log $(METAL_SUPPLY_SELFTEST)/metal.log flow/metal/metal_eco.tcl > /dev/null 2>&1; then \
+	  echo "the metal-only stage passed a cut supply shape"; exit 1; fi
+	@grep -m1 'the supply wiring differs' $(METAL_SUPPLY_SELFTEST)/metal.log \
+	  || { tail -5 $(METAL_SUPPLY_SELFTEST)/metal.log; echo "the metal-only stage failed for another reason"; exit 1; }

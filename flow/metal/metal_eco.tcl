@@ -352,6 +352,14 @@ if {[info exists env(MOVE_ONE_CELL)] && $env(MOVE_ONE_CELL)} {
   puts "moved [$inst getName] by one site, for the frozen check's self-test"
 }
 
+# for the supply comparison's self-test only: one supply via or strap goes
+if {[info exists env(CUT_SUPPLY)] && $env(CUT_SUPPLY)} {
+  set wire [lindex [[$block findNet VSS] getSWires] 0]
+  set box [lindex [$wire getWires] end]
+  odb::dbSBox_destroy $box
+  puts "one VSS shape taken off, for the supply comparison's self-test"
+}
+
 # routing of the touched nets only
 proc route_touched {} {
   set block [ord::get_db_block]
