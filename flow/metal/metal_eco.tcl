@@ -345,7 +345,9 @@ if {[info exists env(MOVE_ONE_CELL)] && $env(MOVE_ONE_CELL)} {
   set inst [lindex [dict get $free and2] 0]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x + $site_width}] $y
+  $inst setPlacementStatus FIRM
   foreach term [signal_terms $inst input] {
     touch [$term getNet]
   }
