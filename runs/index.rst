@@ -370,3 +370,53 @@ gives its cause, fix and figures.
      - 0
      - 9,488 (top cells)
      - `r23 release 1.1 sign-off <r23_release_1_1_signoff.rst>`_
+   * - r24
+     - lanebank
+     - routed, sign-off timing
+     - +40.0
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 2,726 (cells)
+     - `r24 spares and decoder layers <r24_spares_and_decoder_layers.rst>`_
+   * - r24
+     - deseg
+     - routed, sign-off timing; flat +27.4
+     - +43.6
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0
+     - 9,976 (top cells)
+     - `r24 spares and decoder layers <r24_spares_and_decoder_layers.rst>`_
+   * - r25
+     - lanebank-eco
+     - kit-update ECO, partial sign-off with records
+     - +38.9
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 2,726 (cells)
+     - `r25 kit update and metal ECO <r25_kit_update_and_metal_eco.rst>`_
+   * - r25
+     - deseg-eco
+     - kit-update ECO, partial sign-off with records; flat +16.3
+     - +33.1
+     - 0
+     - +15.9 (FF)
+     - 0
+     - 0
+     - 9,979 (top cells)
+     - `r25 kit update and metal ECO <r25_kit_update_and_metal_eco.rst>`_
+   * - r25
+     - deseg-metal-eco
+     - metal-only ECO, whole sign-off, FAIL on levels alone
+     - +33.1
+     - 0
+     - +15.9 (FF)
+     - 0
+     - 0
+     - 9,979 (top cells)
+     - `r25 kit update and metal ECO <r25_kit_update_and_metal_eco.rst>`_

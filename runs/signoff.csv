@@ -15,19 +15,19 @@ deseg,timed_endpoints,63944
 deseg,wire_length_um,804689
 deseg-eco,bench_cycles,6703
 deseg-eco,bench_unload_cycles,134
-deseg-eco,cell_area_um2,9487.73
+deseg-eco,cell_area_um2,9978.67
 deseg-eco,core_area_um2,30452.4
 deseg-eco,die_area_um2,132897
-deseg-eco,eco_changed_pct,0.637347
+deseg-eco,eco_changed_pct,0.523661
 deseg-eco,excepted_endpoints,0
 deseg-eco,exceptions,2
-deseg-eco,hold_slack_ns,0.013808
+deseg-eco,hold_slack_ns,0.015924
 deseg-eco,period_ns,1
-deseg-eco,power_mw,150.051
-deseg-eco,setup_slack_ns,0.024202
-deseg-eco,synth_cells,36244
-deseg-eco,timed_endpoints,63814
-deseg-eco,wire_length_um,763051
+deseg-eco,power_mw,151.46
+deseg-eco,setup_slack_ns,0.033072
+deseg-eco,synth_cells,36474
+deseg-eco,timed_endpoints,63944
+deseg-eco,wire_length_um,804655
 deseg-metal-eco,bench_cycles,6703
 deseg-metal-eco,bench_unload_cycles,134
 deseg-metal-eco,cell_area_um2,9978.67
