@@ -561,6 +561,49 @@ there. On the queue patch the
 ``core_reset`` run passed, and only ``outoforder`` failed, from a write
 pointer left unknown by the power-up reset rather than from a core reset.
 
+Metal-only ECO of the top
+-------------------------
+
+The metal-only ECO's change, the read-out and status fields held at zero
+while their valid is low, is tested by a patch on a copy of the bench
+(``eco/tb.patch``), since the bench itself is locked. The patch adds one
+check that runs in every ``clk`` cycle of every run from the second edge of
+the power-up reset on, and that no later reset turns off: while
+``ro_valid`` is 0, ``ro_last``, ``ro_tb`` and ``ro_bytes`` must be exactly
+zero, and while ``sts_valid`` is 0, ``sts_data`` must be, where an unknown
+or high-impedance bit is a miss. Each run prints how many idle cycles it
+checked on each interface and after how many core and AXI resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+     - must see
+   * - ``metal-bench``
+     - the twelve runs of the sign-off bench, with their plusargs and
+       seeds, on the RTL with ``eco/rtl.patch``
+     - every run passes, checks idle cycles on both interfaces, and checks
+       after every reset that the bench counts
+   * - ``metal-bench-selftest``
+     - the same runs on the RTL without the patch
+     - every run fails, on the idle-field check alone
+   * - ``xprop-metal``, ``xprop-metal-selftest``
+     - the four-state reset check with the changed fields among the
+       outputs that must be known after reset (``eco/xprop.patch``), on
+       the patched and the unpatched RTL
+     - passes on the patched RTL, fails on the unpatched one
+
+In the sign-off configuration ``deseg-metal-eco`` the patched bench is the
+bench, and mutants and coverage are drawn from the patched RTL (run r25:
+29 of 30 mutants and 20 of 20 in control logic caught, survivor 25 as in
+the base's draw; coverage 97.5% of lines and 95.7% of branches). The
+bench's own runs reach both valids low in every run (between 377 and 11,040
+idle read-out cycles and between 2,516 and 18,795 idle status cycles per
+run). In Verilator, which sign-off uses and which has no unknown values, a
+missing gate on a bit that traffic rarely sets is caught only by a run
+that sets it: ``sts_data[17]`` is set only in the run ``errors``.
+
 Running
 -------
 
