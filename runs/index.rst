@@ -420,3 +420,13 @@ gives its cause, fix and figures.
      - 0
      - 9,979 (top cells)
      - `r25 kit update and metal ECO <r25_kit_update_and_metal_eco.rst>`_
+   * - r26
+     - lanebank, deseg, lanebank-eco
+     - clean ``make signoff``, release bars, SIGNOFF PASS
+     - +40.0, +43.6, +38.9
+     - 0
+     - +8.9, +15.8, +9.4 (FF)
+     - 0
+     - 0
+     - 2,726 and 9,976 (cells)
+     - `r26 release 1.2 sign-off <r26_release_1_2_signoff.rst>`_

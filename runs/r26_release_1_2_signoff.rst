@@ -1,0 +1,49 @@
+r26 release 1.2 sign-off
+========================
+
+One clean ``make THREADS=8 CHECK_THREADS=4 signoff SIGNOFF_FLAGS=--release``
+ran in a fresh clone with an empty build folder. It built both levels from
+the RTL to GDS with their views, took both through the kit-update ECO and the
+top through the metal-only ECO, ran the sign-off command on the five
+configurations, and then the own checks on the base, the ECO'd and the
+metal-ECO'd layouts with every self-test. The clone was made at commit
+d075255. Commit 0dc25e5, which changes only ``runs/`` and
+``tools/README.rst`` (the ``deseg-eco`` record of run r25 and the run
+records), was pulled into it 33 minutes in, while the first sign-off run,
+``lanebank``'s, went on, and before any run read the records of the top's
+configurations. The release is therefore commit 0dc25e5, whose design,
+flow and checks are those of d075255.
+
+The first three configurations, in the order of ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup SS / hold FF (ps)
+     - ``power_mw``, estimate
+     - IR drop, worst rail
+   * - ``lanebank``
+     - SIGNOFF PASS, release bars, 29 checks passed
+     - +40.0 / +8.9
+     - 17.29
+     - 0.13%
+   * - ``deseg``
+     - SIGNOFF PASS, release bars, 30 checks passed
+     - +43.6 / +15.8
+     - 150.96
+     - 0.63%
+   * - ``lanebank-eco``
+     - SIGNOFF PASS, release bars, 30 checks passed
+     - +38.9 / +9.4
+     - 17.32
+     - 0.14%
+
+Each figure equals run r24's or r25's, so the layouts were rebuilt exactly
+from the committed files. ``deseg``'s record check compared its power with
+the summed record (150.957 mW against 150.96 mW). Its mutants caught 29 of
+30, survivor 25 as before, and 20 of 20 in control logic; DRC judged 0
+markers (340,184 in the rules that stock blocks break) and LVS passed.
+
+REMAINING_PLACEHOLDER
