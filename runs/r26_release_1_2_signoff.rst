@@ -14,7 +14,7 @@ records), was pulled into it 33 minutes in, while the first sign-off run,
 configurations. The release is therefore commit 0dc25e5, whose design,
 flow and checks are those of d075255.
 
-The first three configurations, in the order of ``make signoff``:
+The configurations, in the order of ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +39,11 @@ The first three configurations, in the order of ``make signoff``:
      - +38.9 / +9.4
      - 17.32
      - 0.14%
+   * - ``deseg-eco``
+     - SIGNOFF PASS, release bars, 31 checks passed
+     - +33.1 / +15.9
+     - 151.46
+     - 0.63%
 
 Each figure equals run r24's or r25's, so the layouts were rebuilt exactly
 from the committed files. ``deseg``'s record check compared its power with
