@@ -44,6 +44,11 @@ The configurations, in the order of ``make signoff``:
      - +33.1 / +15.9
      - 151.46
      - 0.63%
+   * - ``deseg-metal-eco``
+     - SIGNOFF PASS, release bars, 31 checks passed
+     - +33.1 / +15.9
+     - 151.46
+     - 0.63%
 
 Each figure equals run r24's or r25's, so the layouts were rebuilt exactly
 from the committed files. ``deseg``'s record check compared its power with
@@ -51,4 +56,14 @@ the summed record (150.957 mW against 150.96 mW). Its mutants caught 29 of
 30, survivor 25 as before, and 20 of 20 in control logic; DRC judged 0
 markers (340,184 in the rules that stock blocks break) and LVS passed.
 
-REMAINING_PLACEHOLDER
+``deseg-metal-eco``'s frozen check kept every base layer, the ports, pins,
+pin order, outline and clock tree of the kit-update ECO'd top, with 0 cells
+added, removed, resized or moved and 64 nets rerouted. Its equivalence was
+proved against the patched synthesis, its levels check read the ECO'd
+partition's own run of this clone, and its record check compared all 16
+figures with run r25's records, the summed power among them (151.4603 mW
+against 151.46 mW). Its mutants from the patched RTL caught 29 of 30
+(survivor 25) and 20 of 20 in control logic, and coverage was 97.5% of lines
+and 95.7% of branches.
+
+OWN_CHECKS_PLACEHOLDER
