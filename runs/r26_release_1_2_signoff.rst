@@ -66,4 +66,40 @@ against 151.46 mW). Its mutants from the patched RTL caught 29 of 30
 (survivor 25) and 20 of 20 in control logic, and coverage was 97.5% of lines
 and 95.7% of branches.
 
-OWN_CHECKS_PLACEHOLDER
+The own checks then passed on all three sets of layouts, and every
+self-test failed on its bad input; ``make signoff`` ended with exit 0 after
+12,928 s (3 h 35 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - kit-update ECO
+     - metal-only ECO
+   * - scan shift, every chain
+     - 18 chains, 51,033 flip-flops at the top; 2 chains, 4,536 in a
+       partition
+     - the same
+     - the same
+   * - flat timing, SS setup / SS hold / FF hold (ps)
+     - +27.4 / +33.9 / +10.2
+     - +16.3 / +36.8 / +10.6
+     - +17.0 / +36.8 / +10.6
+   * - targets (SLVT share, port-register skew and the rest)
+     - 11 of 11; SLVT 7.5% and 21.5%
+     - 11 of 11
+     - 11 of 11
+   * - four-state reset
+     - pass, 811 cycles
+     - pass
+     - ``xprop-metal`` pass, the changed fields known
+
+``make decoder-lanes`` and ``decoder-layers`` gave the figures of run r25
+again: lanes 3 and 7 at +18.2 and +16.3 ps after the kit-update ECO, 81.2%
+and 77.8% of their wires on M6. The SLVT share of the top rose from 6.1%
+to 21.5% with its SLVT hold buffers, within the 35% limit.
+
+Not run here: CI, which ran on a clean clone of d075255 with an empty HOME
+and no environment beyond PATH (exit 0 in 975 s, 16 min 15 s, while this
+run's layouts were being built).
