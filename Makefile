@@ -4,6 +4,15 @@ CORNERS := SS TT FF
 THREADS ?= 4
 KIT ?= base
 
+# clock period of the functional constraints (ps). The layout closes the
+# speed grade's mode func1100 at 909 ps, the tighter of the two functional
+# modes for every setup path and the same for hold; the sign-off command
+# times func at 1000 ps and func1100 from the same constraints, each mode
+# with its own period, and the own flat timing does the same.
+FLOW_PERIOD_PS := 909
+FUNC_PERIOD_PS := 1000
+export CLK_PERIOD_PS := $(FLOW_PERIOD_PS)
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -69,7 +78,7 @@ ROUTE_COMMON := flow/common/corners.tcl flow/common/reports.tcl
 # that a stage reruns on new content and never on a new date alone
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1) && echo '$(strip $(2))'; } > $@.new
+@{ sha256sum $(1) && echo '$(strip $(2))' && echo 'clock period $(CLK_PERIOD_PS) ps'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -468,6 +477,7 @@ include flow/metal/metal.mk
 include flow/checks/proofs.mk
 include flow/power/power.mk
 include flow/metal/bench.mk
+include flow/grade/grade.mk
 
 # views of the base layouts; where the build folder is the ECO's, as for
 # the own checks on the ECO'd layouts, the ECO's rules make them

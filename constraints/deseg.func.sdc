@@ -1,11 +1,24 @@
-create_clock -name clk -period 1000 [get_ports clk]
+# Functional modes: func runs clk at the requirements' 1000 ps; the 1.1 GHz
+# speed grade's mode func1100 sets CLK_PERIOD_PS to 909. axi_clk has twice
+# the period, and each port budget keeps its share of its clock's period.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set period $::env(CLK_PERIOD_PS)
+} else {
+  set period 1000
+}
+# a share of the period, rounded up to the whole ps
+proc period_share {share period} {
+  return [expr {int(ceil($share * $period - 1e-6))}]
+}
+
+create_clock -name clk -period $period [get_ports clk]
 
 # axi_clk is divided by two from clk outside the block and arrives on its own
 # port, each rising edge on one of clk's. It is declared as a clock of its own
 # in that phase, and the two are timed together, so no path between them is
 # asynchronous. A generated clock cannot carry the port skew below, because
 # a source latency set on it replaces the one measured from its master.
-create_clock -name axi_clk -period 2000 [get_ports axi_clk]
+create_clock -name axi_clk -period [expr {2 * $period}] [get_ports axi_clk]
 
 # the integrator may deliver axi_clk up to 40 ps before or after the clk edge
 # that it coincides with; that skew is source latency on top of the uncertainty
@@ -40,53 +53,53 @@ set axi [at_mean_arrival axi_clk]
 # decoder streams
 set inputs [get_ports -filter "direction == input" dec_*]
 set outputs [get_ports -filter "direction == output" dec_*]
-set_input_delay {*}$core -max 650 $inputs
+set_input_delay {*}$core -max [period_share 0.65 $period] $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 650 $outputs
+set_output_delay {*}$core -max [period_share 0.65 $period] $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # descriptor
 set inputs [get_ports -filter "direction == input" desc_*]
 set outputs [get_ports -filter "direction == output" desc_*]
-set_input_delay {*}$core -max 400 $inputs
+set_input_delay {*}$core -max [period_share 0.4 $period] $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 400 $outputs
+set_output_delay {*}$core -max [period_share 0.4 $period] $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # status
 set inputs [get_ports -filter "direction == input" sts_*]
 set outputs [get_ports -filter "direction == output" sts_*]
-set_input_delay {*}$core -max 400 $inputs
+set_input_delay {*}$core -max [period_share 0.4 $period] $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 400 $outputs
+set_output_delay {*}$core -max [period_share 0.4 $period] $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # read-out
 set inputs [get_ports -filter "direction == input" ro_*]
 set outputs [get_ports -filter "direction == output" ro_*]
-set_input_delay {*}$core -max 450 $inputs
+set_input_delay {*}$core -max [period_share 0.45 $period] $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 450 $outputs
+set_output_delay {*}$core -max [period_share 0.45 $period] $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # core reset and the scan ports of the clk chains
 set inputs [get_ports {rst_n scan_en scan_in[16:0]}]
 set outputs [get_ports {scan_out[16:0]}]
-set_input_delay {*}$core -max 500 $inputs
+set_input_delay {*}$core -max [period_share 0.5 $period] $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 500 $outputs
+set_output_delay {*}$core -max [period_share 0.5 $period] $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # axi4-lite, its reset and the axi_clk chain
 set inputs [get_ports -filter "direction == input" s_axi_*]
 set outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay {*}$axi -max 1000 $inputs
+set_input_delay {*}$axi -max $period $inputs
 set_input_delay {*}$axi -min 0 $inputs
-set_output_delay {*}$axi -max 1000 $outputs
+set_output_delay {*}$axi -max $period $outputs
 set_output_delay {*}$axi -min 0 $outputs
 set inputs [get_ports {axi_rst_n scan_in[17]}]
 set outputs [get_ports {scan_out[17]}]
-set_input_delay {*}$axi -max 500 $inputs
+set_input_delay {*}$axi -max [period_share 0.5 $period] $inputs
 set_input_delay {*}$axi -min 0 $inputs
-set_output_delay {*}$axi -max 500 $outputs
+set_output_delay {*}$axi -max [period_share 0.5 $period] $outputs
 set_output_delay {*}$axi -min 0 $outputs

@@ -1,5 +1,24 @@
+# Functional modes: func runs clk at the requirements' 1000 ps; the 1.1 GHz
+# speed grade's mode func1100 sets CLK_PERIOD_PS to 909. The budgets below
+# follow the period as the plan, section Release 1.3, splits them.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set period $::env(CLK_PERIOD_PS)
+} else {
+  set period 1000
+}
+# a share of the period, rounded up to the whole ps
+proc period_share {share period} {
+  return [expr {int(ceil($share * $period - 1e-6))}]
+}
+# The decoder inputs' budget is the top's (65% of the period) plus the top's
+# wires to this pin, 160 ps, which do not scale with the clock; dec_ready's
+# adds 35 ps of clock offset. Every other port has half the period.
+set decoder_budget [expr {[period_share 0.65 $period] + 160}]
+set ready_budget [expr {$decoder_budget + 35}]
+set half [period_share 0.5 $period]
+
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -29,55 +48,55 @@ set outside [at_mean_arrival clk]
 # hold cells on the short western wires, so that no hold padding in the
 # partition takes setup time from the long wires of the eastern lanes.
 set decoder_inputs [get_ports {dec_valid dec_data[*] dec_tb[*] dec_index[*] dec_last}]
-set_input_delay {*}$outside -max 810 $decoder_inputs
+set_input_delay {*}$outside -max $decoder_budget $decoder_inputs
 set_input_delay {*}$outside -min 50 $decoder_inputs
 # The top clocks the partitions' registers up to 45 ps after its own port
 # registers (flat timing, run r15), so dec_ready, which the top does not
-# register, leaves later than the 810 ps split assumes. Its output delay
+# register, leaves later than the decoder budget assumes. Its output delay
 # carries 35 ps of that offset, which the partition makes up with 25 ps of
 # setup left; with all 45 ps it reached only 20 ps.
-set_output_delay {*}$outside -max 845 [get_ports dec_ready]
+set_output_delay {*}$outside -max $ready_budget [get_ports dec_ready]
 set_output_delay {*}$outside -min 0 [get_ports dec_ready]
 
 # lane words to the crossbar
 set word_outputs [get_ports {lw_valid lw_addr[*] lw_data[*] lw_kind[*] lw_split[*] lw_slot[*] lw_last}]
-set_output_delay {*}$outside -max 500 $word_outputs
+set_output_delay {*}$outside -max $half $word_outputs
 set_output_delay {*}$outside -min 0 $word_outputs
-set_input_delay {*}$outside -max 500 [get_ports lw_credit]
+set_input_delay {*}$outside -max $half [get_ports lw_credit]
 set_input_delay {*}$outside -min 0 [get_ports lw_credit]
 
 # block reports to the tracker
 set report_outputs [get_ports {rep_valid rep_slot[*] rep_index[*] rep_words rep_discard rep_index_error rep_length_error rep_cb_ok rep_residue[*] rep_power[*]}]
-set_output_delay {*}$outside -max 500 $report_outputs
+set_output_delay {*}$outside -max $half $report_outputs
 set_output_delay {*}$outside -min 0 $report_outputs
-set_input_delay {*}$outside -max 500 [get_ports rep_credit]
+set_input_delay {*}$outside -max $half [get_ports rep_credit]
 set_input_delay {*}$outside -min 0 [get_ports rep_credit]
 
 # bank words from the crossbar and flush acknowledge
 set bank_inputs [get_ports {bw_valid bw_row[*] bw_data[*] bw_kind[*] bw_split[*] bw_slot[*]}]
-set_input_delay {*}$outside -max 500 $bank_inputs
+set_input_delay {*}$outside -max $half $bank_inputs
 set_input_delay {*}$outside -min 0 $bank_inputs
 set bank_outputs [get_ports {bw_credit fack_valid fack_slot[*]}]
-set_output_delay {*}$outside -max 500 $bank_outputs
+set_output_delay {*}$outside -max $half $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 
 # read port
-set_input_delay {*}$outside -max 500 [get_ports {rd_valid rd_row[*]}]
+set_input_delay {*}$outside -max $half [get_ports {rd_valid rd_row[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rd_valid rd_row[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {rdd_valid rdd_data[*]}]
+set_output_delay {*}$outside -max $half [get_ports {rdd_valid rdd_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rdd_valid rdd_data[*]}]
 
 # parameter broadcast
 set broadcast_inputs [get_ports {prm_valid prm_op[*] prm_slot[*] prm_base[*] prm_count[*] prm_payload[*] prm_size[*] prm_crc16 prm_length[*]}]
-set_input_delay {*}$outside -max 500 $broadcast_inputs
+set_input_delay {*}$outside -max $half $broadcast_inputs
 set_input_delay {*}$outside -min 0 $broadcast_inputs
 
 # reset and lane enable from top registers
-set_input_delay {*}$outside -max 500 [get_ports {rst_n lane_en}]
+set_input_delay {*}$outside -max $half [get_ports {rst_n lane_en}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n lane_en}]
 
 # scan ports, chained to neighbours through top registers
-set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $half [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $half [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -51,13 +51,88 @@ gds = "$root/lanebank/final/final.gds"
 lib = { SS = "$root/lanebank/views/lanebank_SS.lib", TT = "$root/lanebank/views/lanebank_TT.lib", FF = "$root/lanebank/views/lanebank_FF.lib" }
 report = "build/signoff/lanebank-eco/report.json"
 
+# The functional constraints take the clock period from CLK_PERIOD_PS:
+# func at the requirements' 1.0 GHz, func1100 the 1.1 GHz speed grade
+# (the plan, section Release 1.3), with each budget scaled as they say.
 [[mode]]
 name = "func"
 sdc = ["constraints/deseg.func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "func1100"
+sdc = ["constraints/deseg.func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/deseg.shift.sdc"]
+
+# the speed grade's clocks, a project setting beside the specification's
+# limits: axi_clk still divided by two from clk, uncertainty as in func
+[[timing.clock]]
+name = "clk"
+modes = ["func1100"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func1100"]
+period_ns = 1.818
+uncertainty_ns = [0.008, 0.030]
+
+# The speed grade's port budgets keep func's share of their clock's period
+# and its least budgets (the plan, section Release 1.3). The other ports
+# keep half of clk's period, as func's 500 ps, whichever clock times them.
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func1100"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ro_*"
+modes = ["func1100"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func1100"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func1100"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func1100"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func1100"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0 }

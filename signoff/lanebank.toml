@@ -11,13 +11,58 @@ gds = "build/lanebank/final/final.gds"
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The functional constraints take the clock period from CLK_PERIOD_PS:
+# func at the requirements' 1.0 GHz, func1100 the 1.1 GHz speed grade
+# (the plan, section Release 1.3), with each budget scaled as they say.
 [[mode]]
 name = "func"
 sdc = ["constraints/lanebank.func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "func1100"
+sdc = ["constraints/lanebank.func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lanebank.shift.sdc"]
+
+# the speed grade's clock, a project setting beside the specification's
+# limits: uncertainty as in func
+[[timing.clock]]
+name = "clk"
+modes = ["func1100"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+# The speed grade's budgets at the partition's pins are the top's at 909 ps
+# plus the top's wires and clock offset in ps, which do not scale with the
+# clock (the plan, section Release 1.3): 591 + 160 ps on the decoder
+# inputs, 35 ps more on dec_ready; every other port half the period.
+[[timing.port]]
+name = "dec_ready"
+modes = ["func1100"]
+input_ns = [0.0, 0.786]
+output_ns = [0.0, 0.786]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func1100"]
+input_ns = [0.05, 0.751]
+output_ns = [0.0, 0.751]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func1100"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 # port budgets of the partition, as its constraints for each mode set them
 [[timing.port]]

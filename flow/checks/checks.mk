@@ -126,8 +126,9 @@ $(FLAT)/%.estimated.spef: $(FLAT)/%.estimated.sha flow/checks/placed_parasitics.
 	  timeout $(CHECK_TIMEOUT) $(CHECK_PNR) -log $(FLAT)/$*.estimated.log flow/checks/placed_parasitics.tcl > /dev/null \
 	  || { tail -20 $(FLAT)/$*.estimated.log; exit 1; }
 
-# $(1) level, $(2) corner, $(3) summary, $(4) constraints, $(5) top parasitics, $(6) blocks and their parasitics
-flat_session = CORNER=$(2) ROLE=$(flat_role_$(2)) LIB_FILES='$(call cell_libs,$(2)) $(MACRO_LIBS)' \
+# $(1) level, $(2) corner, $(3) summary, $(4) constraints, $(5) top parasitics, $(6) blocks and their
+# parasitics, $(7) clock period of the functional constraints (ps)
+flat_session = CLK_PERIOD_PS=$(7) CORNER=$(2) ROLE=$(flat_role_$(2)) LIB_FILES='$(call cell_libs,$(2)) $(MACRO_LIBS)' \
   NETLISTS='$(call flat_netlists,$(1))' DESIGN_TOP=$(1) CLOCK_TREE=$(call clock_tree,$(1)) SDC_FILE=$(4) TOP_SPEF=$(5) \
   BLOCK_SPEFS='$(6)' SUMMARY=$(3) REPORT_DIR=$(dir $(3)) \
   PARASITICS='$(if $(filter %.estimated.spef,$(5)),estimated from the placement,$(5))' \
@@ -138,17 +139,27 @@ $(FLAT)/%.inputs.sha: FORCE
 	  flat_level,$*),$(call flat_corner,$*)),$(call flat_parasitics,$(call flat_level,$*),$(call flat_corner,$*))),$(call \
 	  clock_tree,$(call flat_level,$*)))
 
-# A session that fails leaves its reason in the summary, dated so that the
-# next run repeats it.
-$(FLAT)/%.txt: $(FLAT)/%.inputs.sha $$(call flat_estimates,$$(call flat_level,$$*),$$(call flat_corner,$$*)) \
-  constraints/$$(call flat_level,$$*).func.sdc flow/checks/flat_timing.tcl
-	@mkdir -p $(@D)
-	@echo "flat timing of $(call flat_level,$*) at $(call flat_corner,$*)"
-	@$(call flat_session,$(call flat_level,$*),$(call flat_corner,$*),$@,constraints/$(call flat_level,$*).func.sdc,$(call \
-	  flat_spef,$(call flat_level,$*),$(call flat_corner,$*)),$(call flat_blocks,$(call flat_level,$*),$(call flat_corner,$*))) \
-	  || { echo "error the session failed, see $(basename $@).log" > $@; tail -5 $(basename $@).log; touch -d @0 $@; }
+# Both functional modes are timed: func in $(FLAT), the speed grade's
+# func1100 in $(FLAT)/func1100. A session that fails leaves its reason in
+# the summary, dated so that the next run repeats it.
+FLAT_MODES := func func1100
+flat_period_func := $(FUNC_PERIOD_PS)
+flat_period_func1100 := 909
+flat_folder_func := $(FLAT)
+flat_folder_func1100 := $(FLAT)/func1100
 
-flat-timing: $(FLAT)/$(FLAT_TOP).SS.txt $(FLAT)/$(FLAT_TOP).FF.txt
+define flat_mode_rules
+$(flat_folder_$(1))/%.txt: $(FLAT)/%.inputs.sha $$$$(call flat_estimates,$$$$(call flat_level,$$$$*),$$$$(call flat_corner,$$$$*)) \
+  constraints/$$$$(call flat_level,$$$$*).func.sdc flow/checks/flat_timing.tcl
+	@mkdir -p $$(@D)
+	@echo "flat timing of $$(call flat_level,$$*) in $(1) at $$(call flat_corner,$$*)"
+	@$$(call flat_session,$$(call flat_level,$$*),$$(call flat_corner,$$*),$$@,constraints/$$(call flat_level,$$*).func.sdc,$$(call \
+	  flat_spef,$$(call flat_level,$$*),$$(call flat_corner,$$*)),$$(call flat_blocks,$$(call flat_level,$$*),$$(call flat_corner,$$*)),$(flat_period_$(1))) \
+	  || { echo "error the session failed, see $$(basename $$@).log" > $$@; tail -5 $$(basename $$@).log; touch -d @0 $$@; }
+endef
+$(foreach mode,$(FLAT_MODES),$(eval $(call flat_mode_rules,$(mode))))
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,SS FF,$(flat_folder_$(mode))/$(FLAT_TOP).$(corner).txt))
 	@python3 flow/checks/flat_verdict.py $^
 
 # A missing parasitics file named explicitly, the partitions without their
@@ -159,16 +170,15 @@ FLAT_SELFTEST := $(FLAT)/selftest
 flat-timing-selftest: $(FLAT)/$(FLAT_TOP).SS.txt
 	@rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
 	@if $(call flat_session,$(FLAT_TOP),SS,$(FLAT_SELFTEST)/missing.txt,constraints/$(FLAT_TOP).func.sdc,$(FLAT_SELFTEST)/none.spef,$(call \
-	  flat_blocks,$(FLAT_TOP),SS)); then echo "flat timing ran without its parasitics file"; exit 1; fi
+	  flat_blocks,$(FLAT_TOP),SS),$(FUNC_PERIOD_PS)); then echo "flat timing ran without its parasitics file"; exit 1; fi
 	@grep -h 'no parasitics file' $(FLAT_SELFTEST)/missing.log || { echo "flat timing failed for another reason"; exit 1; }
-	@$(call flat_session,$(FLAT_TOP),SS,$(FLAT_SELFTEST)/bare.txt,constraints/$(FLAT_TOP).func.sdc,$(call flat_spef,$(FLAT_TOP),SS),)
+	@$(call flat_session,$(FLAT_TOP),SS,$(FLAT_SELFTEST)/bare.txt,constraints/$(FLAT_TOP).func.sdc,$(call flat_spef,$(FLAT_TOP),SS),,$(FUNC_PERIOD_PS))
 	@if python3 flow/checks/flat_verdict.py $(FLAT_SELFTEST)/bare.txt > $(FLAT_SELFTEST)/bare.verdict; then \
 	  echo "flat timing passed partitions without parasitics"; exit 1; fi
 	@grep 'without parasitics FAIL' $(FLAT_SELFTEST)/bare.verdict || { cat $(FLAT_SELFTEST)/bare.verdict; exit 1; }
-	@sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 500 /' constraints/$(FLAT_TOP).func.sdc > $(FLAT_SELFTEST)/cut.sdc
-	@grep -q 'period 500 ' $(FLAT_SELFTEST)/cut.sdc || { echo "no clk period to cut"; exit 1; }
-	@$(call flat_session,$(FLAT_TOP),SS,$(FLAT_SELFTEST)/cut.txt,$(FLAT_SELFTEST)/cut.sdc,$(call \
-	  flat_spef,$(FLAT_TOP),SS),$(call flat_blocks,$(FLAT_TOP),SS))
+	@$(call flat_session,$(FLAT_TOP),SS,$(FLAT_SELFTEST)/cut.txt,constraints/$(FLAT_TOP).func.sdc,$(call \
+	  flat_spef,$(FLAT_TOP),SS),$(call flat_blocks,$(FLAT_TOP),SS),$(shell expr $(FUNC_PERIOD_PS) / 2))
+	@grep -qx 'period_ps 500.0' $(FLAT_SELFTEST)/cut.txt || { echo "the clk period was not cut"; exit 1; }
 	@if python3 flow/checks/flat_verdict.py $(FLAT_SELFTEST)/cut.txt > $(FLAT_SELFTEST)/cut.verdict; then \
 	  echo "flat timing passed a halved period"; exit 1; fi
 	@grep 'SS setup: .* FAIL' $(FLAT_SELFTEST)/cut.verdict || { cat $(FLAT_SELFTEST)/cut.verdict; exit 1; }

@@ -70,6 +70,7 @@ puts $summary "corner $corner"
 puts $summary "role $env(ROLE)"
 puts $summary "parasitics $env(PARASITICS)"
 puts $summary "unannotated_nets $unannotated"
+puts $summary [format "period_ps %.1f" [get_property [get_clocks clk] period]]
 if {$env(ROLE) eq "slow"} {
   puts $summary [format "setup_slack_ps %.1f" [sta::worst_slack -max]]
   puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]

@@ -35,7 +35,7 @@ def main(arguments):
             role = figures.get("role")
             if role not in NEEDED:
                 raise ValueError(f"{path}: no corner role")
-            corner = figures["corner"]
+            corner = f"{figures['corner']} at {float(figures['period_ps']):.0f} ps"
             print(f"flat timing {corner}: parasitics {figures['parasitics']}")
             unannotated = int(figures["unannotated_nets"])
             if unannotated:

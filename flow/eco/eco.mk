@@ -173,10 +173,11 @@ doc/images/%_eco_routed.png: $(ECO_ROOT)/%/final/final.def flow/common/image.tcl
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(ECO_ROOT)/$*/image_doc.log 2>&1 \
 	  || { tail -20 $(ECO_ROOT)/$*/image_doc.log; exit 1; }
 
-# decoder streams of lanes 3 and 7 in flat timing, on the base and on the
-# ECO'd layouts, the top's route of each wire included
+# decoder streams of lanes 0, 3, 4 and 7 in flat timing in the speed
+# grade's mode func1100, the tighter one, on the base and on the ECO'd
+# layouts, the top's route of each wire included
 DECODER_LANES := $(ECO_ROOT)/checks/decoder
-decoder_session = CORNER=$(1) ROLE=$(flat_role_$(1)) LIB_FILES='$(call cell_libs,$(1)) $(MACRO_LIBS)' \
+decoder_session = CLK_PERIOD_PS=909 DECODER_LANES='0 3 4 7' CORNER=$(1) ROLE=$(flat_role_$(1)) LIB_FILES='$(call cell_libs,$(1)) $(MACRO_LIBS)' \
   NETLISTS='$(2)/lanebank/final/lanebank.v $(2)/deseg/final/deseg.v' DESIGN_TOP=deseg CLOCK_TREE=1 \
   SDC_FILE=constraints/deseg.func.sdc TOP_SPEF=$(2)/deseg/final/deseg_$(1).spef \
   BLOCK_SPEFS='lanebank $(2)/lanebank/final/lanebank_$(1).spef' SUMMARY=$(3) REPORT_DIR=$(dir $(3)) \

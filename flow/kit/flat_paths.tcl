@@ -1,6 +1,6 @@
 source $env(FLOW_DIR)/checks/flat_timing.tcl
 
-# decoder streams of lanes 3 and 7
+# decoder streams of lanes 3 and 7, or of the lanes that DECODER_LANES names
 # Inputs run from the top's dec_* ports through the partition's pins to its
 # registers, dec_ready runs back. The top's share of an input path runs
 # from the port to the first cell inside the partition, since a path holds
@@ -32,7 +32,11 @@ proc top_share {path lane} {
 
 set delays [expr {$env(ROLE) eq "slow" ? {max min} : {min}}]
 set summary [open $env(SUMMARY) a]
-foreach lane {3 7} {
+set lanes {3 7}
+if {[info exists env(DECODER_LANES)]} {
+  set lanes $env(DECODER_LANES)
+}
+foreach lane $lanes {
   set inputs [get_pins -filter "direction == input" u_lanebank$lane/dec_*]
   set outputs [get_pins -filter "direction == output" u_lanebank$lane/dec_*]
   if {![llength $inputs] || ![llength $outputs]} {
@@ -64,4 +68,10 @@ close $summary
 foreach delay $delays {
   report_checks -path_delay $delay -format end -group_path_count 10000000 -endpoint_path_count 1 -digits 1 \
     > $env(REPORT_DIR)/deseg.$corner.ends.$delay.rpt
+}
+
+# every endpoint with its startpoint, where ENDPOINTS_FILE asks for them
+if {[info exists env(ENDPOINTS_FILE)]} {
+  source $env(FLOW_DIR)/grade/endpoints.tcl
+  puts "flat timing: [write_endpoints $env(ENDPOINTS_FILE) $env(ROLE) $env(ENDPOINT_LIMIT_PS)] endpoints listed"
 }
