@@ -56,7 +56,7 @@ foreach lane $lanes {
     }
     set path [worst_path $delay $outputs [list -to [all_outputs]]]
     puts $summary [format "dec_lane${lane}_out_${check}_slack_ps %.1f" [get_property $path slack]]
-    report_checks -path_delay $delay -through $inputs -from [all_inputs] -fields input_pins -digits 1 \
+    report_checks -path_delay $delay -through $inputs -from [all_inputs] -format full_clock_expanded -fields input_pins -digits 1 \
       > $env(REPORT_DIR)/deseg.$corner.dec$lane.in.$check.rpt
     report_checks -path_delay $delay -through $outputs -to [all_outputs] -fields input_pins -digits 1 \
       > $env(REPORT_DIR)/deseg.$corner.dec$lane.out.$check.rpt
