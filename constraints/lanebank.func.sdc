@@ -10,11 +10,21 @@ if {[info exists ::env(CLK_PERIOD_PS)]} {
 proc period_share {share period} {
   return [expr {int(ceil($share * $period - 1e-6))}]
 }
-# The decoder inputs' budget is the top's (65% of the period) plus the top's
-# wires to this pin, 160 ps, which do not scale with the clock; dec_ready's
-# adds 35 ps of clock offset. Every other port has half the period.
-set decoder_budget [expr {[period_share 0.65 $period] + 160}]
-set ready_budget [expr {$decoder_budget + 35}]
+# The decoder budgets are the top's (65% of the period) plus the top's wire
+# and clock offsets, which do not scale with the clock. func keeps release
+# 1.2's 160 ps on the inputs and 195 ps on dec_ready; func1100 takes 185 and
+# 169 ps from the flat timing of its first base (run r28), so that this
+# level closes against what the top leaves it. Every other port has half
+# the period.
+if {$period == 1000} {
+  set decoder_offset 160
+  set ready_offset 195
+} else {
+  set decoder_offset 185
+  set ready_offset 169
+}
+set decoder_budget [expr {[period_share 0.65 $period] + $decoder_offset}]
+set ready_budget [expr {[period_share 0.65 $period] + $ready_offset}]
 set half [period_share 0.5 $period]
 
 # core clock
