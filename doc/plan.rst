@@ -1413,12 +1413,16 @@ The decoder stream is not registered at the top. ``dec_valid``, ``dec_data``,
 west-edge ports to the partition's pins, and ``dec_ready`` runs back the same
 way. The top's budget at its port is 650 ps, and the top's wire across the
 spine to an eastern lane takes up to about 210 ps on M4 and 160 ps on M6. The
-top routes these wires on M6, so the inputs arrive at 650 + 160 = 810 ps, and
-``dec_ready`` has an output delay of 810 ps. That leaves 1,000 - 810 - 30 =
-160 ps for the partition's pin-to-register and register-to-pin paths, so the
+top routes these wires on M6, so the inputs arrive at 650 + 160 = 810 ps.
+That leaves 1,000 - 810 - 30 = 160 ps for the partition's pin-to-register
+paths, so the
 decoder stream lands on registers next to its pins at the west end of the pin
 edge. A first budget that took the M4 figure (860 ps) left the partition 110
 ps, which the clock tree's insertion delay under 5% OCV did not fit (run r05).
+``dec_ready`` first had the same 810 ps. The top clocks the partitions'
+registers about 45 ps after its own port registers, so the partition's
+register drives ``dec_ready`` that much later against the top's clock, and its
+output delay is 845 ps, which leaves 125 ps inside the partition (run r15).
 
 The hold side of the decoder inputs is split the other way. The input
 registers inside the partition are clocked up to about 40 ps after the
@@ -1453,7 +1457,7 @@ output delay of 500 ps, so the top has 500 ps and the partition
      - 5,000
    * - ``dec_ready``
      - out
-     - 810
+     - 845
      - 5,000
    * - ``lw_*``, ``rep_*``, ``bw_credit``, ``fack_*``, ``rdd_*``
      - out
@@ -1922,6 +1926,147 @@ gate and the 5 to 7 µm to the port buffer. Neither valid needed a spare
 buffer. Both interfaces keep more than 60 ps, so the budgets of 450 and
 400 ps outside the block stand, and the sign-off timing of
 ``deseg-metal-eco`` judges them.
+
+Release 1.3: a 1.1 GHz speed grade
+----------------------------------
+
+The modem's faster variant runs the block at 1.1 GHz at the same slow corner
+(SS, 0.63 V, 100 C), so one layout must close at both clocks. The functional
+mode ``func`` stays at 1.0 GHz with the requirements' budgets. A second
+functional mode ``func1100`` runs ``clk`` at 909 ps and ``axi_clk`` at
+1,818 ps, still divided by two from ``clk`` and in phase with it, with the
+uncertainty, OCV, corners and ``shift`` of ``func``. Both levels' functional
+constraints take the period from the mode variable ``CLK_PERIOD_PS``, and the
+layout is built at 909 ps, which is the tighter mode for every setup path and
+the same for hold.
+
+Budgets
+~~~~~~~
+
+The decoder cores, the data mover and the register master run at the same
+grade, so each top port keeps its share of the period, with the least
+budgets of ``func``. Shares are rounded up to the whole picosecond.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - ports
+     - share
+     - func (ps)
+     - func1100 (ps)
+   * - ``dec_*``
+     - 65% of ``clk``
+     - 650
+     - 591
+   * - ``ro_*``
+     - 45% of ``clk``
+     - 450
+     - 410
+   * - ``desc_*``, ``sts_*``
+     - 40% of ``clk``
+     - 400
+     - 364
+   * - ``s_axi_*``
+     - 50% of ``axi_clk``
+     - 1,000
+     - 909
+   * - other functional ports
+     - 50% of ``clk``
+     - 500
+     - 455
+
+The partition's decoder budgets are not shares. Each is the top's budget
+plus the top's wire and clock offset in picoseconds, which do not scale with
+the clock. Release 1.2's split (160 ps on the inputs, 195 ps on
+``dec_ready``) gives 751 and 786 ps at 909 ps, and the first base was built
+with these (run r28). Its flat timing then left the western lanes' decoder
+inputs of lanes 0 and 1, the worst, 24.5 ps less than the partition's own
+timing, and left ``dec_ready[7]`` 26.5 ps more. The
+offsets of ``func1100`` are therefore 185 and 169 ps, which gives 776 ps on
+the decoder inputs and 760 ps on ``dec_ready``, and ``func`` keeps 810 and
+845 ps. Every other partition port has half the period (455 ps).
+
+Cost on release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's layouts were timed with ``func1100`` added before any change
+(run r27). Every register path loses 91 ps and a port path 91 ps times one
+less its share, so the estimate was a loss of 32 ps on the decoder paths, 51
+ps on the read-out and 55 ps on descriptor and status.
+
+.. list-table:: Failing setup endpoints in func1100 on release 1.2's layouts, run r27
+   :header-rows: 1
+
+   * - timing
+     - worst (ps)
+     - endpoints
+     - classes
+   * - ``lanebank`` sign-off
+     - -30.8
+     - 12
+     - register paths of ``u_lane_strip``, ``u_bank_ctrl``, ``u_lane_out``
+   * - ``lanebank-eco`` sign-off
+     - -51.8
+     - 40
+     - the same and ``u_lane_realign``, ``u_lane_crc``
+   * - ``deseg`` sign-off
+     - -39.4
+     - 8
+     - the partition view's least period, from its register paths
+   * - flat, base
+     - -39.2
+     - 161
+     - the partition's register paths, decoder inputs at -4.6
+   * - flat, kit-update ECO
+     - -61.3
+     - 776
+     - the same, ``u_xbar``, decoder inputs at -15.7
+
+Hold does not move with the period, and no port path of the top's own
+sign-off failed. The partition's failing register paths lie in the lane
+strip, the bank control and the lane output, which release 1.2's base closed
+at 1,000 ps with 60 to 73 ps to spare, and the kit-update ECO'd layouts with
+less. Each misses by at most 62 ps, less than the 91 ps that the period takes,
+so the repair was given the chance first and no RTL change was planned.
+
+Fixes
+~~~~~
+
+Building both levels at 909 ps was the only change needed. The repair then
+swaps the cells that the 1,000 ps layout left alone. On the first such base
+the partition's worst register path has +62 ps in ``func1100``, and the flat
+decoder inputs read +16.6 ps on lanes 0 and 1 and +29.3 ps on lane 7 (run
+r28). The decoder capture registers are therefore not clocked later, and the
+register that drives ``dec_ready`` keeps its clock.
+
+The top's own sign-off reads the decoder inputs about 8 ps better than flat
+timing on every lane, and 14.3 ps on release 1.2's base. The top alone,
+timed on the partition's views through the same lane reports, shows the
+cause. The budgets count from the mean clock arrival at the registers, and
+flat timing takes the mean over the partitions' registers as well. Those are
+clocked after the top's, so the mean moves later, by 7.2 ps on the new base
+and 13.5 ps on release 1.2's. A further 1.6 ps comes from the clock delay
+buffer ahead of each partition, which the view loads a little more. The two
+parts add to 8.8 and 15.1 ps, within 1 ps of the measured gaps, and the
+partition's model itself agrees with flat timing within 0.1 ps. The
+partition budgets above take the whole difference, so the top's repair
+works to the flat figure through them.
+
+Targets
+~~~~~~~
+
+Every configuration must pass sign-off in ``func``, ``func1100`` and
+``shift``, and flat timing must be at least 0 in both functional modes on
+the base, the kit-update ECO'd and the metal-ECO'd layouts. The metal-only
+ECO's spare ANDs cost the read-out outputs 48 to 90 ps and the status
+outputs 40 to 55 ps at 909 ps on the first base, which left them +97.6 ps
+and +90.5 ps, more than the 25 ps that one more spare AND needs. Power on the
+workload at TT stays within 20.1 mW per partition and 173.3 mW at the top
+in ``func``. In ``func1100`` the part that moves with the clock may grow by
+10% while the 3 mW allowance of each SRAM does not scale, which gives
+12.0 + 1.1 x 8.1 = 20.9 mW per partition and 96.0 + 1.1 x 77.3 = 181.0 mW at
+the top, judged by a sign-off power run in that mode with the workload at
+909 ps. All other targets of release 1.2 hold.
 
 Protocol models
 ---------------
