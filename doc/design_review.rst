@@ -13,8 +13,11 @@ and PR4 to PR13 from a second such review of the plan's section Power as
 first written. MR1 to MR5 come from a review by reading of the plan for
 spare cells and the metal-only ECO of release 1.2, and MR6 and MR7 from a
 second such review of the plan's section "Spare cells and metal-only ECO" as
-first written. The last column names the bench run or
-the run that covers the fix.
+first written. SG1 to SG5 come from a review by reading of the plan for the
+1.1 GHz speed grade of release 1.3, before its section was written, and SR1
+to SR11 from a second such review of the section "Release 1.3: a 1.1 GHz
+speed grade" as first written, given only the requirements and the plan. The
+last column names the bench run or the run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +392,150 @@ the run that covers the fix.
        and stops on any change, and the configuration's IR-drop and supply
        checks judge the grid.
      - metal-only stage log and ``deseg-metal-eco`` sign-off (run r25)
+   * - SG1
+     - critical
+     - Lane 7's flat decoder input slack (+27.4 ps on the base, +16.3 ps after
+       the kit update) becomes -4.6 and -15.7 ps in ``func1100``. Clocking the
+       partition's decoder registers later to win it back also delays
+       ``dec_ready``, which kept +14 ps at 1.0 GHz with a 10 ps shift and
+       loses 32 ps more at 1.1 GHz. The same shift takes 16 ps from the
+       inputs' hold at FF against the 50 ps least input delay.
+     - Only the decoder input capture registers may be clocked later, within
+       the 30 ps port-register skew, and the ``dec_ready`` register keeps its
+       clock. Hold at FF is checked again per lane. Building both levels at
+       909 ps closed the inputs with no register clocked later.
+     - flat timing per lane in ``func1100`` and FF hold (runs r27, r28, r29)
+   * - SG2
+     - high
+     - The plan offered the write path's two spare latency cycles to any
+       register path, the bank's included. A bank merge split over two
+       cycles misses the partner half stored in the cycle before. The SRAM
+       gate's same-cycle enable keeps about 9 ps of its 100 ps at 909 ps.
+       The plan also called the 134 cycles of a full unload the read-out's
+       margin.
+     - The bank write path stays one cycle and the RTL is unchanged, so the
+       repair closes it. The SRAM wrapper's assertion that every access has
+       its clock enabled runs in every simulation. No bank-pipeline change
+       was made, so the Murphi bank-pipeline model stands. Unload wording
+       fixed.
+     - ``u_bank_ctrl`` register paths in ``lanebank`` sign-off in
+       ``func1100``, bench runs with the SRAM assertion (run r29)
+   * - SG3
+     - high
+     - The metal-only ECO's spare ANDs cost the status outputs 29 ps and the
+       read-out 96 ps at 1.0 GHz (run r25). ``func1100`` takes 55 and 50 ps
+       more, so a base whose status outputs read +20 ps would pass and its
+       metal-ECO'd top would fail with no cell that the stage may change.
+     - The metal-only ECO runs again at 909 ps on the new kit-update ECO'd
+       top. The base's read-out and status outputs keep that ECO's measured
+       cost plus about 25 ps for one more spare AND.
+     - spare-use report, per-output slack before and after, and
+       ``deseg-metal-eco`` in ``func1100`` (runs r28, r29)
+   * - SG4
+     - medium
+     - The partition's decoder budgets hold fixed picoseconds of top wire and
+       clock offset. Scaled as shares (736 and 768 ps at 909 ps) the
+       partition would close against 15 and 18 ps more than flat timing
+       leaves, the mismatch that starved the kit ECO's repair in run r25. The
+       new mode's budgets were also asked for in the locked limits.
+     - The partition's ``func1100`` budgets are the top's at 909 ps plus the
+       offsets in picoseconds, derived again from the new base (776 and 760
+       ps). The grade is a change after release, so its clocks and budgets
+       are the project's settings beside the locked limits.
+     - partition and top constraints of ``func1100``; flat timing of the
+       decoder inputs and ``dec_ready`` (runs r28, r29)
+   * - SG5
+     - low
+     - Goals of 1.1 times 20.1 and 173.3 mW also scale the 3 mW allowance
+       per SRAM, which does not move with the clock.
+     - Goals of 12.0 + 1.1 x 8.1 = 20.9 mW per partition and 96.0 + 1.1 x
+       77.3 = 181.0 mW at the top, from a sign-off power run in
+       ``func1100`` with the workload at 909 ps.
+     - power configurations of each layout in ``func1100`` (runs r28, r29)
+   * - SR1
+     - high
+     - The requirements give the port budgets in picoseconds at 1.0 GHz. If
+       the decoder side still needs 650 ps at 909 ps, the top keeps 229 ps
+       and the partition 44 ps.
+     - Answered, not changed. The decoder cores, the data mover and the
+       register master run at the same grade, so the budgets scale as shares.
+       The integration notes state them as the grade's budgets, which the
+       integrator must meet.
+     - integration notes, section on the speed grade
+   * - SR2
+     - high
+     - The partition's 776 ps decoder input delay leaves 103 ps inside it,
+       less than the 110 ps that the clock tree's insertion delay did not fit
+       in run r05, and no run closed the partition at 776 and 760 ps.
+     - The partition was built at 776 and 760 ps, and its sign-off timing
+       passes in both modes.
+     - ``lanebank`` sign-off in ``func1100`` (run r29)
+   * - SR3
+     - medium
+     - The partition's port table gave ``dec_ready`` 810 ps, while the speed
+       grade's section kept 845 ps for ``func``. The offsets differ between
+       the modes for the same wires.
+     - Table corrected to 845 ps, with its reason. ``func`` keeps release
+       1.2's budgets, which its layouts were signed off with, and
+       ``func1100``'s offsets come from the new base's flat timing.
+     - plan, section "Partition port budgets"; ``lanebank`` sign-off in both
+       modes (run r29)
+   * - SR4
+     - medium
+     - The section named lanes 0 and 1 as the worst without a table of the
+       other lanes, and gave ``dec_ready`` only for lane 7.
+     - The run record tables flat decoder input and ``dec_ready`` slack for
+       all eight lanes in both functional modes.
+     - decoder lane table (run r29)
+   * - SR5
+     - medium
+     - The section rested on the base alone. The kit-update and metal-only
+       ECOs at 909 ps had no figures, while the cost run left them at -51.8
+       and -61.3 ps.
+     - Both ECOs were run at 909 ps on the new base and signed off in both
+       modes, with flat timing.
+     - runs r28, r29
+   * - SR6
+     - medium
+     - The metal-only ECO's figures at 909 ps named no run, and the 25 ps room
+       for one more spare AND sat beside a measured cost of 40 to 90 ps.
+     - The figures name their runs. The room is the measured cost of each
+       output plus about 25 ps for one more gate, and each output keeps more
+       than 75 ps after the ECO.
+     - spare-use report (runs r28, r29)
+   * - SR7
+     - medium
+     - The parts of the top-to-flat offset (7.2 + 1.6 ps) add to 8.8 ps, not
+       about 8, and the top's own sign-off never sees the partition's
+       budgets, so a top that closes at +5 ps reads -3.8 ps flat.
+     - Figures corrected. The partition's budgets carry the whole offset, and
+       flat timing in both modes is judged on every layout by the project's
+       own check.
+     - flat timing (runs r28, r29)
+   * - SR8
+     - medium
+     - SLVT share, the ECO's changed instances, IR drop and FF hold at 909 ps
+       were not given.
+     - Given in the run record from the sign-off and the own checks.
+     - run r29
+   * - SR9
+     - medium
+     - An integrator at 1.1 GHz needs the grade's constraints, and the
+       section did not say whether the views serve both modes.
+     - The integration notes give both modes, the clocks and the budgets.
+       The views serve both modes.
+     - integration notes; views timed in both modes (run r29)
+   * - SR10
+     - low
+     - The read-out loss is 51 ps, not 50. "Closed at 1,000 ps with 40 to 70
+       ps to spare" and "mostly RVT" were not backed by a run.
+     - Corrected to 51 ps and to the base's measured 60 to 73 ps. The claim
+       on cell flavours was dropped.
+     - run r27
+   * - SR11
+     - low
+     - Leakage was scaled with the clock, so the top's goal could be 180.6 mW
+       rather than 181.0 mW.
+     - Answered, not changed. The goal scales all but the SRAM allowance, as
+       SG5 fixed it. The measured power is recorded against it.
+     - power configurations in ``func1100`` (run r29)

@@ -154,6 +154,54 @@ the outside share, and the block meets the rest of the cycle.
 Minimum delays outside the block are 0 ps at every port. Inputs are timed
 with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF load.
 
+The 1.1 GHz speed grade
+-----------------------
+
+The block also runs at 1.1 GHz at the same corner, in the functional mode
+``func1100``. The same layout and views serve both grades, and the
+functional constraints take the period from ``CLK_PERIOD_PS`` (1000 for
+``func``, 909 for ``func1100``). Read them with that variable set, for
+example in OpenSTA::
+
+   set ::env(CLK_PERIOD_PS) 909
+   read_sdc constraints/deseg.func.sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or interface
+     - func
+     - func1100
+   * - ``clk`` period
+     - 1,000 ps
+     - 909 ps
+   * - ``axi_clk`` period, divided by two and in phase
+     - 2,000 ps
+     - 1,818 ps
+   * - decoder streams, outside the block
+     - 650 ps
+     - 591 ps
+   * - read-out, outside the block
+     - 450 ps
+     - 410 ps
+   * - descriptor and status, outside the block
+     - 400 ps
+     - 364 ps
+   * - AXI4-Lite, outside the block
+     - 1,000 ps
+     - 909 ps
+   * - other functional ports, outside the block
+     - 500 ps
+     - 455 ps
+
+Each budget of ``func1100`` is its share of the period in ``func``, rounded
+up to the whole picosecond, because the decoder cores, the data mover and
+the register master run at the same grade. The 40 ps window of ``axi_clk``
+against ``clk``, the uncertainty, the minimum delays, drivers and loads and
+the scan mode are those of ``func``. The timing models state a least period
+at their clock pins from the register paths that they hide, which a modem top
+timed at 909 ps checks.
+
 The decoder channel
 -------------------
 
