@@ -430,3 +430,34 @@ gives its cause, fix and figures.
      - 0
      - 2,726 and 9,976 (cells)
      - `r26 release 1.2 sign-off <r26_release_1_2_signoff.rst>`_
+   * - r27
+     - all five
+     - release 1.2's layouts timed in func1100 before any change
+     - -30.8, -39.4 (partition, top); flat -39.2, -61.3 (ECO'd)
+     - n/a
+     - unchanged
+     - 0
+     - not run
+     - 2,726 and 9,976 (cells)
+     - `r27 speed grade cost <r27_speed_grade_cost.rst>`_
+   * - r28
+     - all five
+     - first base at 909 ps, ECOs, timing; flat func1100 +16.6, +11.8, +11.8
+     - +9.8, +18.1 in func1100
+     - 0
+     - +7.2, +9.3 (FF)
+     - 0
+     - 0 (top, stopped run)
+     - n/a
+     - `r28 first base at 909 ps <r28_first_base_at_909.rst>`_
+   * - r29
+     - all five
+     - clean ``make signoff`` of the candidate; flat func1100 +7.9 base,
+       -2.2 ECO'd
+     - +23.5, +16.3, +22.2, +6.9 in func1100
+     - 0
+     - +7.2, +14.7, +7.9, +14.7 (FF)
+     - 0
+     - 0
+     - 2,768 and 10,127 (cells)
+     - `r29 release 1.3 candidate <r29_release_1_3_candidate.rst>`_
