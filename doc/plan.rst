@@ -2032,12 +2032,21 @@ so the repair was given the chance first and no RTL change was planned.
 Fixes
 ~~~~~
 
-Building both levels at 909 ps was the only change needed. The repair then
+Building both levels at 909 ps was the first change. The repair then
 swaps the cells that the 1,000 ps layout left alone. On the first such base
 the partition's worst register path has +62 ps in ``func1100``, and the flat
 decoder inputs read +16.6 ps on lanes 0 and 1 and +29.3 ps on lane 7 (run
 r28). The decoder capture registers are therefore not clocked later, and the
 register that drives ``dec_ready`` keeps its clock.
+
+With the partition's budgets of 776 and 760 ps derived below, the new base
+keeps +7.9 ps in flat timing, but after the kit-update ECO lane 7's
+``dec_tb[28]`` input misses by 2.2 ps (run r29). Its top wire takes 156 ps
+behind a drive-2 buffer at the port, and the capture register is clocked 53
+ps before the reference. The next fixes are, in order, a stronger first
+buffer on lane 7's decoder ports in the top's ECO repair, and a later clock
+on the decoder capture registers within the 30 ps port-register skew, which
+SG1 of the design review allows and ``dec_ready``'s register does not take.
 
 The top's own sign-off reads the decoder inputs about 8 ps better than flat
 timing on every lane, and 14.3 ps on release 1.2's base. The top alone,
