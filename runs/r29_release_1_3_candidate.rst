@@ -99,6 +99,21 @@ levels; coverage 97.5% of lines and 95.7% of branches at the top; mutants 29
 of 30 (survivor 25 again) and 20 of 20 at the top, 30 of 30 and 20 of 20 in
 the partition.
 
+Records
+-------
+
+The candidate's figures in ``runs/signoff.csv`` were written with
+``--record`` by partial runs of the five configurations on the stopped
+clone's layouts: ``size``, ``placement``, ``routing``, ``exceptions``,
+``slack``, ``power`` and ``constrained``, and ``size``, ``frozen`` and
+``goals`` for the ECO'd changed share. Each figure that the partial runs
+wrote equals the one that run r29's own sign-off measured, where it ran.
+As in runs r22 and r25, the top's power rows hold the top's own power plus
+eight times the partition's (13.592 + 8 x 17.248 = 151.575 mW, and 152.043
+mW for both ECO'd tops), because a partial run does not count the
+partitions. Run r29's ``deseg`` measured 151.575 mW and its ``deseg-eco``
+152.0 mW.
+
 Power in func1100
 -----------------
 

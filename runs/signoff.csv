@@ -1,73 +1,73 @@
 name,figure,value
 deseg,bench_cycles,6703
 deseg,bench_unload_cycles,134
-deseg,cell_area_um2,9975.88
+deseg,cell_area_um2,10126.6
 deseg,core_area_um2,30452.4
 deseg,die_area_um2,132897
 deseg,excepted_endpoints,0
 deseg,exceptions,2
-deseg,hold_slack_ns,0.015837
+deseg,hold_slack_ns,0.014717
 deseg,period_ns,1
-deseg,power_mw,150.957
-deseg,setup_slack_ns,0.043613
-deseg,synth_cells,36474
-deseg,timed_endpoints,63944
-deseg,wire_length_um,804689
+deseg,power_mw,151.5753
+deseg,setup_slack_ns,0.016276
+deseg,synth_cells,36325
+deseg,timed_endpoints,95916
+deseg,wire_length_um,808355
 deseg-eco,bench_cycles,6703
 deseg-eco,bench_unload_cycles,134
-deseg-eco,cell_area_um2,9978.67
+deseg-eco,cell_area_um2,10131.2
 deseg-eco,core_area_um2,30452.4
 deseg-eco,die_area_um2,132897
-deseg-eco,eco_changed_pct,0.523661
+deseg-eco,eco_changed_pct,0.622161
 deseg-eco,excepted_endpoints,0
 deseg-eco,exceptions,2
-deseg-eco,hold_slack_ns,0.015924
+deseg-eco,hold_slack_ns,0.014714
 deseg-eco,period_ns,1
-deseg-eco,power_mw,151.46
-deseg-eco,setup_slack_ns,0.033072
-deseg-eco,synth_cells,36474
-deseg-eco,timed_endpoints,63944
-deseg-eco,wire_length_um,804655
+deseg-eco,power_mw,152.0434
+deseg-eco,setup_slack_ns,0.006869
+deseg-eco,synth_cells,36325
+deseg-eco,timed_endpoints,95916
+deseg-eco,wire_length_um,808575
 deseg-metal-eco,bench_cycles,6703
 deseg-metal-eco,bench_unload_cycles,134
-deseg-metal-eco,cell_area_um2,9978.67
+deseg-metal-eco,cell_area_um2,10131.2
 deseg-metal-eco,core_area_um2,30452.4
 deseg-metal-eco,die_area_um2,132897
 deseg-metal-eco,excepted_endpoints,0
 deseg-metal-eco,exceptions,2
-deseg-metal-eco,hold_slack_ns,0.015924
+deseg-metal-eco,hold_slack_ns,0.014714
 deseg-metal-eco,period_ns,1
-deseg-metal-eco,power_mw,151.46
-deseg-metal-eco,setup_slack_ns,0.033072
-deseg-metal-eco,synth_cells,36593
-deseg-metal-eco,timed_endpoints,63944
-deseg-metal-eco,wire_length_um,804864
+deseg-metal-eco,power_mw,152.0436
+deseg-metal-eco,setup_slack_ns,0.006868
+deseg-metal-eco,synth_cells,36507
+deseg-metal-eco,timed_endpoints,95916
+deseg-metal-eco,wire_length_um,808833
 lanebank,bench_cycles,6703
 lanebank,bench_unload_cycles,134
-lanebank,cell_area_um2,2725.72
+lanebank,cell_area_um2,2767.9
 lanebank,core_area_um2,9470.12
 lanebank,die_area_um2,9913.58
 lanebank,excepted_endpoints,0
 lanebank,exceptions,2
-lanebank,hold_slack_ns,0.008913
+lanebank,hold_slack_ns,0.007205
 lanebank,period_ns,1
-lanebank,power_mw,17.2945
-lanebank,setup_slack_ns,0.039973
-lanebank,synth_cells,11760
-lanebank,timed_endpoints,19282
-lanebank,wire_length_um,112764
+lanebank,power_mw,17.2479
+lanebank,setup_slack_ns,0.023541
+lanebank,synth_cells,11795
+lanebank,timed_endpoints,28923
+lanebank,wire_length_um,111986
 lanebank-eco,bench_cycles,6703
 lanebank-eco,bench_unload_cycles,134
-lanebank-eco,cell_area_um2,2725.75
+lanebank-eco,cell_area_um2,2767.94
 lanebank-eco,core_area_um2,9470.12
 lanebank-eco,die_area_um2,9913.58
-lanebank-eco,eco_changed_pct,0.544218
+lanebank-eco,eco_changed_pct,1.05977
 lanebank-eco,excepted_endpoints,0
 lanebank-eco,exceptions,2
-lanebank-eco,hold_slack_ns,0.009382
+lanebank-eco,hold_slack_ns,0.007873
 lanebank-eco,period_ns,1
-lanebank-eco,power_mw,17.324
-lanebank-eco,setup_slack_ns,0.038889
-lanebank-eco,synth_cells,11760
-lanebank-eco,timed_endpoints,19282
-lanebank-eco,wire_length_um,112765
+lanebank-eco,power_mw,17.2744
+lanebank-eco,setup_slack_ns,0.022197
+lanebank-eco,synth_cells,11795
+lanebank-eco,timed_endpoints,28923
+lanebank-eco,wire_length_um,111987
