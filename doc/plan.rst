@@ -2066,10 +2066,12 @@ Targets
 
 Every configuration must pass sign-off in ``func``, ``func1100`` and
 ``shift``, and flat timing must be at least 0 in both functional modes on
-the base, the kit-update ECO'd and the metal-ECO'd layouts. The metal-only
-ECO's spare ANDs cost the read-out outputs 48 to 90 ps and the status
-outputs 40 to 55 ps at 909 ps on the first base, which left them +97.6 ps
-and +90.5 ps, more than the 25 ps that one more spare AND needs. Power on the
+the base, the kit-update ECO'd and the metal-ECO'd layouts. The base's
+read-out and status outputs must keep the metal-only ECO's measured cost
+plus about 25 ps for one more spare AND. On the candidate's layouts the
+spare ANDs cost the read-out outputs 48.5 to 104.5 ps and the status outputs
+28.4 to 43.7 ps at 909 ps, and left them at least +78.5 and +75.2 ps (run
+r29), so every output keeps that room. Power on the
 workload at TT stays within 20.1 mW per partition and 173.3 mW at the top
 in ``func``. In ``func1100`` the part that moves with the clock may grow by
 10% while the 3 mW allowance of each SRAM does not scale, which gives
