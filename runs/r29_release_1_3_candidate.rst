@@ -134,6 +134,9 @@ The power configurations ran the workload at 909 ps:
    * - ``deseg-power1100``
      - 14.913, the top's own cells alone
      - 181.0
+   * - ``deseg-eco-power1100``
+     - 15.195, the top's own cells alone
+     - 181.0
 
 The top's run counts the partitions only through a signed-off run of the
 partition's own, and the partition's power configuration runs three checks
@@ -141,8 +144,8 @@ alone, so the top's goal judged the top's own cells. A run of the top's
 configuration with ``levels`` added confirmed it: ``levels`` failed with "no
 run of its own has judged this GDS" and the power stayed 14.913 mW. Summed
 by hand from the two runs, the top with eight partitions takes 14.913 + 8 x
-17.712 = 156.61 mW, within 181.0 mW, but no sign-off check has judged that
-sum.
+17.712 = 156.61 mW, and after the kit update 15.195 + 8 x 17.741 = 157.13
+mW, both within 181.0 mW, but no sign-off check has judged these sums.
 
 Flat timing
 -----------
