@@ -207,3 +207,11 @@ The own checks of ``make signoff`` (scan, X-propagation, targets, the
 ECO and metal checks and their self-tests) had not run when this record was
 written; flat timing above was run separately. The run's time is therefore
 not recorded here.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of commit 3ef197a, with an empty HOME and no
+environment beyond PATH, ended with exit 0 in 1,173 s (19 min 33 s) while
+run r29 went on. The commits after it change only documents and run
+records.
