@@ -11,18 +11,15 @@ proc period_share {share period} {
   return [expr {int(ceil($share * $period - 1e-6))}]
 }
 # The decoder budgets are the top's (65% of the period) plus the top's wire
-# and clock offsets, which do not scale with the clock. func keeps release
-# 1.2's 160 ps on the inputs and 195 ps on dec_ready; func1100 takes 185 and
-# 169 ps from the flat timing of its first base (run r28), so that this
-# level closes against what the top leaves it. Every other port has half
-# the period.
-if {$period == 1000} {
-  set decoder_offset 160
-  set ready_offset 195
-} else {
-  set decoder_offset 185
-  set ready_offset 169
-}
+# and clock offsets, which do not scale with the clock: 160 ps on the inputs
+# and 195 ps on dec_ready in both modes (1,000 ps: 810 and 845 ps; 909 ps:
+# 751 and 786 ps). Offsets of 185 and 169 ps in func1100, taken from the
+# first base's flat timing, left lane 7's decoder input 2.2 ps short in
+# flat timing after the kit-update ECO (run r29), where these passed flat
+# timing on the base and both ECO'd layouts (run r28); flat timing is the
+# measure. Every other port has half the period.
+set decoder_offset 160
+set ready_offset 195
 set decoder_budget [expr {[period_share 0.65 $period] + $decoder_offset}]
 set ready_budget [expr {[period_share 0.65 $period] + $ready_offset}]
 set half [period_share 0.5 $period]

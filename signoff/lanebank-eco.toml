@@ -67,22 +67,22 @@ uncertainty_ns = [0.008, 0.030]
 
 # The speed grade's budgets at the partition's pins are the top's at 909 ps
 # plus the top's wire and clock offsets in ps, which do not scale with the
-# clock, as the new base's flat timing gives them (the plan, section
-# Release 1.3): 591 + 185 ps on the decoder inputs, 591 + 169 ps on
-# dec_ready; every other port half the period.
+# clock (the plan, section Release 1.3): 591 + 160 ps on the decoder
+# inputs, 591 + 195 ps on dec_ready, as in func; every other port half the
+# period.
 [[timing.port]]
 name = "dec_ready"
 modes = ["func1100"]
-input_ns = [0.0, 0.760]
-output_ns = [0.0, 0.760]
+input_ns = [0.0, 0.786]
+output_ns = [0.0, 0.786]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "dec_*"
 modes = ["func1100"]
-input_ns = [0.05, 0.776]
-output_ns = [0.0, 0.776]
+input_ns = [0.05, 0.751]
+output_ns = [0.0, 0.751]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
