@@ -15,19 +15,19 @@ deseg,timed_endpoints,95916
 deseg,wire_length_um,819577
 deseg-eco,bench_cycles,6703
 deseg-eco,bench_unload_cycles,134
-deseg-eco,cell_area_um2,10131.2
+deseg-eco,cell_area_um2,10409.2
 deseg-eco,core_area_um2,30452.4
 deseg-eco,die_area_um2,132897
 deseg-eco,eco_changed_pct,4.4185
 deseg-eco,excepted_endpoints,0
 deseg-eco,exceptions,2
-deseg-eco,hold_slack_ns,0.014714
+deseg-eco,hold_slack_ns,0.012791
 deseg-eco,period_ns,1
-deseg-eco,power_mw,152.0434
-deseg-eco,setup_slack_ns,0.006869
+deseg-eco,power_mw,153.8744
+deseg-eco,setup_slack_ns,0.018277
 deseg-eco,synth_cells,36483
 deseg-eco,timed_endpoints,95916
-deseg-eco,wire_length_um,808575
+deseg-eco,wire_length_um,821414
 deseg-metal-eco,bench_cycles,6703
 deseg-metal-eco,bench_unload_cycles,134
 deseg-metal-eco,cell_area_um2,10131.2
@@ -39,7 +39,7 @@ deseg-metal-eco,hold_slack_ns,0.014714
 deseg-metal-eco,period_ns,1
 deseg-metal-eco,power_mw,152.0436
 deseg-metal-eco,setup_slack_ns,0.006868
-deseg-metal-eco,synth_cells,36507
+deseg-metal-eco,synth_cells,36375
 deseg-metal-eco,timed_endpoints,95916
 deseg-metal-eco,wire_length_um,808833
 lanebank,bench_cycles,6703
