@@ -30,18 +30,18 @@ deseg-eco,timed_endpoints,95916
 deseg-eco,wire_length_um,821414
 deseg-metal-eco,bench_cycles,6703
 deseg-metal-eco,bench_unload_cycles,134
-deseg-metal-eco,cell_area_um2,10131.2
+deseg-metal-eco,cell_area_um2,10409.2
 deseg-metal-eco,core_area_um2,30452.4
 deseg-metal-eco,die_area_um2,132897
 deseg-metal-eco,excepted_endpoints,0
 deseg-metal-eco,exceptions,2
-deseg-metal-eco,hold_slack_ns,0.014714
+deseg-metal-eco,hold_slack_ns,0.012791
 deseg-metal-eco,period_ns,1
-deseg-metal-eco,power_mw,152.0436
-deseg-metal-eco,setup_slack_ns,0.006868
+deseg-metal-eco,power_mw,153.8738
+deseg-metal-eco,setup_slack_ns,0.017796
 deseg-metal-eco,synth_cells,36375
 deseg-metal-eco,timed_endpoints,95916
-deseg-metal-eco,wire_length_um,808833
+deseg-metal-eco,wire_length_um,821603
 lanebank,bench_cycles,6703
 lanebank,bench_unload_cycles,134
 lanebank,cell_area_um2,2759.24
