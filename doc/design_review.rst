@@ -439,11 +439,13 @@ last column names the bench run or the run that covers the fix.
        leaves, the mismatch that starved the kit ECO's repair in run r25. The
        new mode's budgets were also asked for in the locked limits.
      - The partition's ``func1100`` budgets are the top's at 909 ps plus the
-       offsets in picoseconds, derived again from the new base (776 and 760
-       ps). The grade is a change after release, so its clocks and budgets
+       offsets in picoseconds: release 1.2's 160 and 195 ps (751 and 786 ps).
+       Offsets derived again from the new base (776 and 760 ps) left lane 7
+       2.2 ps short in flat timing after the kit-update ECO (run r29), so
+       flat timing, not the partition's own, is the measure. The grade is a change after release, so its clocks and budgets
        are the project's settings beside the locked limits.
      - partition and top constraints of ``func1100``; flat timing of the
-       decoder inputs and ``dec_ready`` (runs r28, r29)
+       decoder inputs and ``dec_ready`` (runs r28, r29, r30)
    * - SG5
      - low
      - Goals of 1.1 times 20.1 and 173.3 mW also scale the 3 mW allowance
@@ -468,8 +470,9 @@ last column names the bench run or the run that covers the fix.
        less than the 110 ps that the clock tree's insertion delay did not fit
        in run r05, and no run closed the partition at 776 and 760 ps.
      - The partition was built at 776 and 760 ps, and its sign-off timing
-       passes in both modes.
-     - ``lanebank`` sign-off in ``func1100`` (run r29)
+       passed in both modes (run r29). The release candidate is built at 751
+       and 786 ps again, which leave 128 ps inside it (SG4).
+     - ``lanebank`` sign-off in ``func1100`` (runs r29, r30)
    * - SR3
      - medium
      - The partition's port table gave ``dec_ready`` 810 ps, while the speed

@@ -1978,13 +1978,23 @@ budgets of ``func``. Shares are rounded up to the whole picosecond.
 The partition's decoder budgets are not shares. Each is the top's budget
 plus the top's wire and clock offset in picoseconds, which do not scale with
 the clock. Release 1.2's split (160 ps on the inputs, 195 ps on
-``dec_ready``) gives 751 and 786 ps at 909 ps, and the first base was built
-with these (run r28). Its flat timing then left the western lanes' decoder
-inputs of lanes 0 and 1, the worst, 24.5 ps less than the partition's own
-timing, and left ``dec_ready[7]`` 26.5 ps more. The
-offsets of ``func1100`` are therefore 185 and 169 ps, which gives 776 ps on
-the decoder inputs and 760 ps on ``dec_ready``, and ``func`` keeps 810 and
-845 ps. Every other partition port has half the period (455 ps).
+``dec_ready``) gives 751 and 786 ps at 909 ps, and ``func`` keeps 810 and 845
+ps. Every other partition port has half the period (455 ps).
+
+The first base was built with 751 and 786 ps (run r28). Its flat timing left
+the western lanes' decoder inputs of lanes 0 and 1, the worst, 24.5 ps less
+than the partition's own timing, and left ``dec_ready[7]`` 26.5 ps more.
+Offsets of 185 and 169 ps (776 ps on the decoder inputs and 760 ps on
+``dec_ready``), which make the partition close against what flat timing
+leaves, were then tried (run r29). The base kept +7.9 ps in flat timing, but
+after the kit-update ECO lane 7's ``dec_tb[28]`` missed by 2.2 ps, while the
+751 and 786 ps layouts had passed flat timing at +16.6, +11.8 and +11.8 ps
+on the base, the kit-update ECO'd and the metal-ECO'd layouts (run r28). Why
+the ECO's repair at the top left lane 7's wire slower over the tighter
+partition was not traced. The budgets are therefore 751 and 786 ps again,
+and flat timing of the three layouts (``make flat-timing``, ``make
+decoder-lanes``) is the measure of the decoder paths, not the partition's
+own sign-off.
 
 Cost on release 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -2039,14 +2049,22 @@ decoder inputs read +16.6 ps on lanes 0 and 1 and +29.3 ps on lane 7 (run
 r28). The decoder capture registers are therefore not clocked later, and the
 register that drives ``dec_ready`` keeps its clock.
 
-With the partition's budgets of 776 and 760 ps derived below, the new base
-keeps +7.9 ps in flat timing, but after the kit-update ECO lane 7's
-``dec_tb[28]`` input misses by 2.2 ps (run r29). Its top wire takes 156 ps
-behind a drive-2 buffer at the port, and the capture register is clocked 53
-ps before the reference. The next fixes are, in order, a stronger first
-buffer on lane 7's decoder ports in the top's ECO repair, and a later clock
-on the decoder capture registers within the 30 ps port-register skew, which
-SG1 of the design review allows and ``dec_ready``'s register does not take.
+With budgets of 776 and 760 ps the new base kept +7.9 ps in flat timing, but
+after the kit-update ECO lane 7's ``dec_tb[28]`` input missed by 2.2 ps (run
+r29). Its top wire takes 156 ps behind a drive-2 buffer at the port, and the
+capture register is clocked 53 ps before the reference. Of the fixes that
+remained (the first budgets of 751 and 786 ps, a stronger first buffer on
+lane 7's decoder ports in the top's ECO repair, and a later clock on the
+decoder capture registers within the 30 ps port-register skew, which SG1 of
+the design review allows and ``dec_ready``'s register does not take), the
+first had passed flat timing on all three layouts in run r28 and changes
+nothing but the partition's constraints. The release candidate takes it. Run
+r30 rebuilt run r28's layouts exactly from it, and flat timing read +16.6,
++11.8 and +11.8 ps in ``func1100`` on the base, the kit-update ECO'd and the
+metal-ECO'd layouts (+48.6, +43.8 and +43.8 ps in ``func``, +8.5, +9.0 and
++9.0 ps of hold at FF). The worst paths are decoder inputs of lane 1 on the
+base (+16.6 ps, lane 0 the same) and after the kit update (+11.8 ps); lane 7
+reads +29.3 and +16.1 ps.
 
 The top's own sign-off reads the decoder inputs about 8 ps better than flat
 timing on every lane, and 14.3 ps on release 1.2's base. The top alone,
