@@ -181,7 +181,7 @@ flat-timing-selftest: $(FLAT)/$(FLAT_TOP).SS.txt
 	@grep -qx 'period_ps 500.0' $(FLAT_SELFTEST)/cut.txt || { echo "the clk period was not cut"; exit 1; }
 	@if python3 flow/checks/flat_verdict.py $(FLAT_SELFTEST)/cut.txt > $(FLAT_SELFTEST)/cut.verdict; then \
 	  echo "flat timing passed a halved period"; exit 1; fi
-	@grep 'SS setup: .* FAIL' $(FLAT_SELFTEST)/cut.verdict || { cat $(FLAT_SELFTEST)/cut.verdict; exit 1; }
+	@grep 'SS at 500 ps setup: .* FAIL' $(FLAT_SELFTEST)/cut.verdict || { cat $(FLAT_SELFTEST)/cut.verdict; exit 1; }
 	@awk '$$1 == "setup_slack_ps" {slack[FILENAME] = $$2} END {if (slack[ARGV[2]] > slack[ARGV[1]] - 400) exit 1; \
 	  printf "setup slack %.1f ps with the period halved, %.1f ps as built\n", slack[ARGV[2]], slack[ARGV[1]]}' \
 	  $(FLAT)/$(FLAT_TOP).SS.txt $(FLAT_SELFTEST)/cut.txt || { echo "halving the period hardly moved the setup slack"; exit 1; }
