@@ -486,8 +486,10 @@ $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 endif
 
 # every level to GDS, base and ECO, the sign-off command on the five
-# configurations, the partitions first, each followed by its power in the
-# speed grade's mode, and the project's own checks on the three layouts. It runs outside CI, goes on past a failing part, and passes
+# configurations, the partitions first, each with its power in the speed
+# grade's mode run beside it (three checks), and the project's own checks on
+# the three layouts. No other run may share the machine's memory with it
+# (run r30). It runs outside CI, goes on past a failing part, and passes
 # only with SIGNOFF PASS everywhere. SIGNOFF_FLAGS=--release applies the
 # release bars.
 SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix -eco,$(LEVELS)) deseg-metal-eco
@@ -499,11 +501,12 @@ signoff:
 	$(MAKE) --no-print-directory eco eco-check || status=1; \
 	$(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-tb || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$$config | tee $(B)/signoff-$$config.log; \
-	  tail -1 $(B)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  checks=$$(case $$config in lanebank*) echo placement,power,goals;; *) echo bench,power,goals;; esac); \
 	  signoff run signoff/$$config.power1100.toml --only $$checks --out $(B)/signoff/$$config-power1100 \
-	    | tee $(B)/signoff-$$config-power1100.log; \
+	    > $(B)/signoff-$$config-power1100.log 2>&1 & power=$$!; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$$config | tee $(B)/signoff-$$config.log; \
+	  tail -1 $(B)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  wait $$power; cat $(B)/signoff-$$config-power1100.log; \
 	  tail -1 $(B)/signoff-$$config-power1100.log | grep -q '^SIGNOFF PARTIAL' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks checks-selftest power-bench power-bench-selftest power-breakdown power-breakdown-selftest eco-check-selftest kit-eco-selftest mutant-proofs mutant-proofs-selftest || status=1; \
