@@ -461,3 +461,14 @@ gives its cause, fix and figures.
      - 0
      - 2,768 and 10,127 (cells)
      - `r29 release 1.3 candidate <r29_release_1_3_candidate.rst>`_
+   * - r30
+     - all five
+     - ``make signoff`` of the candidate at 751 and 786 ps, in two parts;
+       flat func1100 +16.6 base, +11.8 ECO'd and metal-ECO'd
+     - +9.8, +18.1, +5.8, +18.3, +17.8 in func1100
+     - 0
+     - +7.2, +9.3, +8.3, +12.8, +12.8 (FF)
+     - 0
+     - 0
+     - 2,759 and 10,372 (cells)
+     - `r30 release 1.3 candidate at 751 and 786 ps <r30_release_1_3_candidate_751.rst>`_
