@@ -255,8 +255,22 @@ metal-ECO'd top last.
 * Kit-update ECO'd layouts: scan, the four-state reset simulation, flat
   timing in both modes and the 11 targets passed (SLVT share 12.1% and
   27.8%, port-register skew 7.0 and 14.4 ps).
-* Metal-ECO'd top: the checks had not ended when this record was first written.
+* Metal-ECO'd top: scan, flat timing in both modes (the same figures as
+  the kit-update ECO'd layouts) and the 11 targets passed (SLVT share 12.1%
+  and 27.8%, port-register skew 7.0 and 14.5 ps), the four-state reset
+  simulation of the metal-ECO'd top passed, the patched bench passed every
+  run and its self-test failed on the unpatched top, and the self-tests of
+  the metal-only stage (diff, frozen, supply) and of the four-state
+  simulation failed on their bad inputs. ``make decoder-lanes`` gave the
+  table above, and ``make decoder-layers`` found 99.6% or more of lanes 3
+  and 7's decoder wiring on M5 to M7 on both layouts. The group ended with exit
+  0 after 10 minutes.
 
+
+After the own checks, ``make -B doc-images`` in the clone, meant to draw
+the candidate's pictures, remade the layout stages too and was stopped after
+10 minutes; the clone's build folder no longer holds the run's state, and no
+picture of this run was committed.
 
 Run time
 --------
@@ -278,7 +292,7 @@ configuration's start to its report:
    * - power in ``func1100``: partitions, tops
      - 8 and 9; 14 each
    * - own checks: base, ECO'd, metal-ECO'd
-     - 7, 2, not ended when this was written
+     - 7, 2, 10
 
 Run one after another, as ``make signoff`` did at commit edc38fe, these add
 up to about 5 h 5 min; release 1.2's release run took 3 h 35 min (run r26).
