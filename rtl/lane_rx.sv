@@ -3,6 +3,7 @@ module lane_rx (
   input  logic        rst_n,
   input  logic        port_rst_n,
   input  logic        scan_en,
+  input  logic        lane_en,
   input  logic        dec_valid,
   output logic        dec_ready,
   input  logic [63:0] dec_data,
@@ -14,6 +15,7 @@ module lane_rx (
   output logic [3:0]  head_tb,
   output logic [5:0]  head_index,
   output logic        head_last,
+  output logic        head_enable,
   input  logic        head_pop
 );
 
@@ -32,7 +34,7 @@ module lane_rx (
     end
   end
 
-  logic [75:0] entry [2];
+  logic [76:0] entry [2];
   logic [1:0]  entry_clk;
   logic [1:0]  capture;
   logic [1:0]  taken;
@@ -43,7 +45,9 @@ module lane_rx (
 
   // entries
   // the free entry behind the head samples the port, dec_valid included, whenever dec_ready is high,
-  // so no decoder input passes logic before its flip-flop
+  // so no decoder input passes logic before its flip-flop; each beat keeps the lane enable of the
+  // edge that took it, so that a block taken while the bit was set is written even if the bit
+  // falls before the block starts
   assign write_select = occupied[read_select] ? !read_select : read_select;
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
@@ -56,10 +60,10 @@ module lane_rx (
       .gated_clk   (entry_clk[k])
     );
 
-    logic [75:0] stored;
+    logic [76:0] stored;
 
     always_ff @(posedge entry_clk[k]) begin
-      stored <= {dec_valid, dec_data, dec_tb, dec_index, dec_last};
+      stored <= {dec_valid, lane_en, dec_data, dec_tb, dec_index, dec_last};
     end
 
     assign entry[k] = stored;
@@ -69,8 +73,8 @@ module lane_rx (
   // dec_ready counts the free entry as filled, so it does not wait for dec_valid,
   // and falls a cycle ahead of the reset register, so that no beat is taken at
   // the edge that resets the lane
-  assign occupied[0] = entry[0][75] && !taken[0];
-  assign occupied[1] = entry[1][75] && !taken[1];
+  assign occupied[0] = entry[0][76] && !taken[0];
+  assign occupied[1] = entry[1][76] && !taken[1];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -98,7 +102,7 @@ module lane_rx (
 
   // head
   assign head_valid = occupied[read_select];
-  assign {head_data, head_tb, head_index, head_last} = entry[read_select][74:0];
+  assign {head_enable, head_data, head_tb, head_index, head_last} = entry[read_select][75:0];
 
   // checks
   pop_needs_head: assert property (@(posedge clk) disable iff (!reset_seen[1] || rst_n !== 1'b1) !(head_pop && !head_valid));

@@ -2,13 +2,13 @@ module lane_strip (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        lane_en,
   // receive buffer head
   input  logic        head_valid,
   input  logic [63:0] head_data,
   input  logic [3:0]  head_tb,
   input  logic [5:0]  head_index,
   input  logic        head_last,
+  input  logic        head_enable,
   output logic        head_pop,
   // slot table
   output logic [3:0]  read_slot,
@@ -66,7 +66,6 @@ module lane_strip (
 
   logic [1:0]  mode;
   logic [1:0]  mode_next;
-  logic        lane_enable;
   logic [7:0]  beat;
   logic        payload_done;
   logic        crc_done;
@@ -165,7 +164,7 @@ module lane_strip (
       case (mode)
         MODE_IDLE: begin
           if (head_valid) begin
-            if (!lane_enable) begin
+            if (!head_enable) begin
               head_pop = 1'b1;
               if (!head_last) begin
                 mode_next = MODE_DROP;
@@ -228,7 +227,6 @@ module lane_strip (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode         <= MODE_IDLE;
-      lane_enable  <= 1'b0;
       beat         <= 8'd0;
       payload_done <= 1'b0;
       crc_done     <= 1'b0;
@@ -236,8 +234,6 @@ module lane_strip (
       drop_report  <= 1'b0;
     end else begin
       mode        <= mode_next;
-      lane_enable <= lane_en;
-
       if (beat_issue) begin
         if (beat_last) begin
           beat         <= 8'd0;

@@ -73,6 +73,7 @@ module lanebank #(
   logic [3:0]  head_tb;
   logic [5:0]  head_index;
   logic        head_last;
+  logic        head_enable;
   logic        head_pop;
 
   logic [3:0]  read_slot;
@@ -161,22 +162,24 @@ module lanebank #(
 
   // lane
   lane_rx u_lane_rx (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .port_rst_n (rst_n),
-    .scan_en    (scan_en),
-    .dec_valid  (dec_valid),
-    .dec_ready  (dec_ready),
-    .dec_data   (dec_data),
-    .dec_tb     (dec_tb),
-    .dec_index  (dec_index),
-    .dec_last   (dec_last),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_tb    (head_tb),
-    .head_index (head_index),
-    .head_last  (head_last),
-    .head_pop   (head_pop)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .port_rst_n  (rst_n),
+    .scan_en     (scan_en),
+    .lane_en     (lane_en),
+    .dec_valid   (dec_valid),
+    .dec_ready   (dec_ready),
+    .dec_data    (dec_data),
+    .dec_tb      (dec_tb),
+    .dec_index   (dec_index),
+    .dec_last    (dec_last),
+    .head_valid  (head_valid),
+    .head_data   (head_data),
+    .head_tb     (head_tb),
+    .head_index  (head_index),
+    .head_last   (head_last),
+    .head_enable (head_enable),
+    .head_pop    (head_pop)
   );
 
   lane_params u_lane_params (
@@ -206,12 +209,12 @@ module lanebank #(
     .clk                 (clk),
     .rst_n               (reset_n),
     .scan_en             (scan_en),
-    .lane_en             (lane_en),
     .head_valid          (head_valid),
     .head_data           (head_data),
     .head_tb             (head_tb),
     .head_index          (head_index),
     .head_last           (head_last),
+    .head_enable         (head_enable),
     .head_pop            (head_pop),
     .read_slot           (read_slot),
     .read_state          (read_state),

@@ -2716,6 +2716,15 @@ module deseg_tb;
     wait_quiet("lane 0 disabled");
     enable_lanes(8'hFF);
 
+    // blocks that a lane took while its bit was set are written after the bit is cleared
+    t = make_tb(4, 3, 97, 97, 400, 1'b0);
+    send_tb(t, 5, 1);
+    while (!t.all_jobs_done())
+      @(posedge clk);
+    enable_lanes(8'hDF);
+    wait_quiet("blocks taken by lane 5 before its LANE_EN bit was cleared", 2000);
+    enable_lanes(8'hFF);
+
     // a write with WSTRB 0000 clears a counter
     t = make_tb(1, 1, 500, 500, 100, 1'b0);
     t.flip(0, 3);

@@ -3,12 +3,12 @@ package offset_gate_inputs;
   typedef struct packed {
     logic        rst_n;
     logic        scan_en;
-    logic        lane_en;
     logic        head_valid;
     logic [63:0] head_data;
     logic [3:0]  head_tb;
     logic [5:0]  head_index;
     logic        head_last;
+    logic        head_enable;
     logic [1:0]  read_state;
     logic [12:0] read_base;
     logic [6:0]  read_count;
@@ -93,12 +93,12 @@ module offset_gate_pair
     .clk                 (clk),
     .rst_n               (held.rst_n),
     .scan_en             (held.scan_en),
-    .lane_en             (held.lane_en),
     .head_valid          (held.head_valid),
     .head_data           (held.head_data),
     .head_tb             (held.head_tb),
     .head_index          (held.head_index),
     .head_last           (held.head_last),
+    .head_enable         (held.head_enable),
     .head_pop            (original_strip.head_pop),
     .read_slot           (original_strip.read_slot),
     .read_state          (held.read_state),
@@ -176,12 +176,12 @@ module offset_gate_pair
     .clk                 (clk),
     .rst_n               (held.rst_n),
     .scan_en             (held.scan_en),
-    .lane_en             (held.lane_en),
     .head_valid          (held.head_valid),
     .head_data           (held.head_data),
     .head_tb             (held.head_tb),
     .head_index          (held.head_index),
     .head_last           (held.head_last),
+    .head_enable         (held.head_enable),
     .head_pop            (mutant_strip.head_pop),
     .read_slot           (mutant_strip.read_slot),
     .read_state          (held.read_state),
@@ -331,7 +331,6 @@ module offset_gate_pair
   always_comb begin
     if (settled) begin
       same_state: assert ({original_lane_strip.mode,
-                           original_lane_strip.lane_enable,
                            original_lane_strip.beat,
                            original_lane_strip.payload_done,
                            original_lane_strip.crc_done,
@@ -356,7 +355,6 @@ module offset_gate_pair
                            original_lane_realign.word_count,
                            original_lane_realign.u_previous_gate.u_cell.enable_latch}
                          == {mutant_lane_strip.mode,
-                             mutant_lane_strip.lane_enable,
                              mutant_lane_strip.beat,
                              mutant_lane_strip.payload_done,
                              mutant_lane_strip.crc_done,
