@@ -22,10 +22,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode: scan_en is held high, so every scan flip-flop takes its scan
-# input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -35,6 +31,9 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
 # scan chains of the clk domain
+# scan_en is left free, since it switches between the last shift edge and
+# the capture edge, so its tree to the top's SE pins and clock gates is timed
+# here; each partition times its own tree from its pin
 set inputs [get_ports {scan_en scan_in[16:0]}]
 set outputs [get_ports {scan_out[16:0]}]
 set_input_delay {*}$core -max 4000 $inputs

@@ -102,7 +102,7 @@ set_input_delay {*}$outside -min 0 $broadcast_inputs
 set_input_delay {*}$outside -max $half [get_ports {rst_n lane_en}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n lane_en}]
 
-# scan ports, chained to neighbours through top registers
+# scan ports, wired straight to the top's scan ports
 set_input_delay {*}$outside -max $half [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $half [get_ports {scan_out[*]}]

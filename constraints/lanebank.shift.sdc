@@ -3,9 +3,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan_en is high for the whole shift, and capture cycles are timed in the functional mode
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -27,6 +24,13 @@ set outside [at_mean_arrival clk]
 # scan chains
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+
+# scan_en switches between the last shift edge and the capture edge, so the
+# mode times it through its buffer tree to every SE pin and clock gate. It
+# reaches this pin through the top's own tree, so it gets half the period,
+# as the functional inputs do, where the top's port has 4000 ps.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

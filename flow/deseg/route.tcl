@@ -28,11 +28,13 @@ report_stage groute
 # register, the partitions' included, and its OCV on clock paths that share
 # little with a top output's launch reads the status outputs up to 60 ps
 # worse than the top's own timing does. A later metal-only fix adds a gate
-# there. Their 400 ps budget is therefore taken as 460 ps for the repair on
-# the global routes, and as it is from the detailed routes on, whose rounds
-# would otherwise pad the decoder inputs' hold again each time.
+# there. Their budget, 40% of the period as in the constraints, therefore
+# gets 60 ps more for the repair on the global routes, and none from the
+# detailed routes on, whose rounds would otherwise pad the decoder inputs'
+# hold again each time.
 proc status_budget {margin} {
-  set_output_delay {*}[at_mean_arrival clk] -max [expr {400 + $margin}] [get_ports -filter "direction == output" sts_*]
+  set budget [expr {int(ceil(0.4 * [get_property [get_clocks clk] period] - 1e-6))}]
+  set_output_delay {*}[at_mean_arrival clk] -max [expr {$budget + $margin}] [get_ports -filter "direction == output" sts_*]
 }
 status_budget 60
 

@@ -138,7 +138,7 @@ set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 
 # hold at the decoder inputs
-# They have 140 ps inside the partition, and the derated tree leaves them
+# They have 128 ps inside the partition at 909 ps, and the derated tree leaves them
 # a narrow window between setup at SS and hold at FF. Their hold delay is
 # built from SLVT buffers alone, whose delay grows about 1.6 times from FF
 # to SS against 2.2 times in RVT, so the padding that FF needs costs the
