@@ -103,6 +103,11 @@ set_input_delay {*}$outside -max $half [get_ports {rst_n lane_en}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n lane_en}]
 
 # scan ports, wired straight to the top's scan ports
+# scan_en is held low above and constrains nothing here. Its delays serve
+# the layout stages that free it to repair the hold of its SE and clock-gate
+# ends, which the shift mode times from a least delay of 0.
+set_input_delay {*}$outside -max $half [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $half [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $half [get_ports {scan_out[*]}]

@@ -40,13 +40,15 @@ status_budget 60
 
 # repair on the global routes
 # scan_en is a constant in the functional constraints, so its buffer tree
-# gets no slew repair there; it is repaired with the port left free
+# gets no slew or hold repair there; both are repaired with the port left
+# free, since the shift mode times it
 global_route -start_incremental
+set hold_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_design
+repair_hold $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-set hold_margin 5
 repair_hold $hold_margin
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
 slow_output_ports $axi_outputs 80 12

@@ -52,13 +52,15 @@ report_stage groute
 
 # repair on the global routes
 # scan_en is a constant in the functional constraints, so its buffer tree
-# gets no slew repair there; it is repaired with the port left free
+# gets no slew or hold repair there; both are repaired with the port left
+# free, since the shift mode times it
 global_route -start_incremental
+set hold_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_design
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
 
 # hold at the decoder inputs in SLVT buffers, as after the tree
