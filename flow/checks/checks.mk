@@ -139,21 +139,28 @@ $(FLAT)/%.inputs.sha: FORCE
 	  flat_level,$*),$(call flat_corner,$*)),$(call flat_parasitics,$(call flat_level,$*),$(call flat_corner,$*))),$(call \
 	  clock_tree,$(call flat_level,$*)))
 
-# Both functional modes are timed: func in $(FLAT), the speed grade's
-# func1100 in $(FLAT)/func1100. A session that fails leaves its reason in
-# the summary, dated so that the next run repeats it.
-FLAT_MODES := func func1100
+# Every mode is timed: func in $(FLAT), the speed grade's func1100 in
+# $(FLAT)/func1100, and shift in $(FLAT)/shift, where it covers scan_en and
+# the scan inputs from the top's ports to the partitions' registers, which
+# neither level's own timing sees whole. A session that fails leaves its
+# reason in the summary, dated so that the next run repeats it.
+FLAT_MODES := func func1100 shift
 flat_period_func := $(FUNC_PERIOD_PS)
 flat_period_func1100 := 909
+flat_period_shift := 10000
 flat_folder_func := $(FLAT)
 flat_folder_func1100 := $(FLAT)/func1100
+flat_folder_shift := $(FLAT)/shift
+flat_sdc_func := func
+flat_sdc_func1100 := func
+flat_sdc_shift := shift
 
 define flat_mode_rules
 $(flat_folder_$(1))/%.txt: $(FLAT)/%.inputs.sha $$$$(call flat_estimates,$$$$(call flat_level,$$$$*),$$$$(call flat_corner,$$$$*)) \
-  constraints/$$$$(call flat_level,$$$$*).func.sdc flow/checks/flat_timing.tcl
+  constraints/$$$$(call flat_level,$$$$*).$(flat_sdc_$(1)).sdc flow/checks/flat_timing.tcl
 	@mkdir -p $$(@D)
 	@echo "flat timing of $$(call flat_level,$$*) in $(1) at $$(call flat_corner,$$*)"
-	@$$(call flat_session,$$(call flat_level,$$*),$$(call flat_corner,$$*),$$@,constraints/$$(call flat_level,$$*).func.sdc,$$(call \
+	@$$(call flat_session,$$(call flat_level,$$*),$$(call flat_corner,$$*),$$@,constraints/$$(call flat_level,$$*).$(flat_sdc_$(1)).sdc,$$(call \
 	  flat_spef,$$(call flat_level,$$*),$$(call flat_corner,$$*)),$$(call flat_blocks,$$(call flat_level,$$*),$$(call flat_corner,$$*)),$(flat_period_$(1))) \
 	  || { echo "error the session failed, see $$(basename $$@).log" > $$@; tail -5 $$(basename $$@).log; touch -d @0 $$@; }
 endef
