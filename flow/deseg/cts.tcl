@@ -104,7 +104,9 @@ puts [format "axi_clk delayed by %d buffers: mean arrival %.1f ps against %.1f p
 # The builder also leaves the partitions' pins up to 25 ps apart. Each pin
 # is delayed to one arrival at the slow corner, the pins' mean plus half
 # the spread, by a chain of tree buffers, each of which then takes the
-# threshold that lands the pin nearest that arrival.
+# drive and threshold that land the pin nearest that arrival. With the drive
+# fixed at 4, the pins landed up to 9.4 ps from it, and lane 7's capture
+# registers 9.4 ps ahead of the port registers' mean in flat timing.
 proc clock_tree_figure {lib kind} {
   set channel [open $lib]
   set text [read $channel]
@@ -136,7 +138,7 @@ if {![llength $partitions]} {
   error "no partition on the clock tree"
 }
 set pin_target [expr {$pin_target / ([llength $partitions] / 2)}]
-set chain_flavours {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set chain_flavours {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 foreach {inst start} $partitions {
   set pin [$inst findITerm clk]
   set name [$inst getName]/clk
