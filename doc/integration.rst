@@ -301,7 +301,9 @@ Scan
 
 The lengths are those of the base closure (``make checks``, run r15), whose
 scan shift simulation passes through all 18 chains. ``scan_en`` high selects
-shift in every scan flip-flop and opens every clock gate. ``scan_in[i]`` and ``scan_out[i]`` are chain i, and ``scan_out``
+shift in every scan flip-flop and opens every clock gate. It is timed in shift
+mode with the scan ports' 4.0 ns budget, for its switch between the last shift
+edge and the capture edge. ``scan_in[i]`` and ``scan_out[i]`` are chain i, and ``scan_out``
 repeats ``scan_in`` after as many ``clk`` cycles as the chain has flip-flops.
 The chains are stitched in placement order, so the order of the flip-flops
 in a chain changes with every layout.

@@ -214,9 +214,20 @@ full CB of 8,448 bits is unloaded within 140 cycles, from the cycle its first
 beat is valid to the cycle its last beat is accepted, with all eight lanes
 active on interleaved addresses.
 
-A CB whose slot has no valid descriptor waits with ``dec_ready`` low until a
-descriptor for the slot is accepted, and so blocks its lane. A CB whose
-descriptor arrived in the cycle before its first beat is written normally.
+A CB whose slot has no valid descriptor waits in the lane's two-beat input
+buffer, with ``dec_ready`` low once both entries are full, until a descriptor
+for the slot is accepted, and so blocks its lane. Clearing the lane's LANE_EN
+bit does not release it. A CB whose descriptor arrived in the cycle before its
+first beat is written normally.
+
+After a write that clears a lane's LANE_EN bit, the lane still writes every CB
+whose first beat it took while the bit was set, which is the CB in progress and
+any whose first beat waits in its input buffer. Until the last beat of these
+CBs has left the buffer and their last word has gone to the crossbar,
+``dec_ready`` follows the rules above, so it can stay low while the crossbar
+or the banks are congested, while a short CB waits for its CRC power, and
+until a descriptor is accepted for a CB whose slot has none. From then on the
+lane takes a beat in every cycle and drops it.
 
 Decoder stream errors
 ~~~~~~~~~~~~~~~~~~~~~
@@ -272,13 +283,13 @@ from three cycles after the close. The two outcomes of a repeat near the close
 differ only in when the TB completes and, if the copies differ, in the bits of
 index r. A repeat in progress at the close holds the TB's flush until its last
 word has been written, so no word of it reaches the window after the TB is
-complete. The lanes clear the slot when the TB retires. On an idle lane whose
+complete. Because one slot closes at a time, it also holds the close of every
+TB that becomes ready after it. The lanes clear the slot when the TB retires. On an idle lane whose
 report queue is empty, with no descriptor decided and no other TB retiring in
-those cycles, a repeat whose first beat is taken at or before the fourth edge
-ahead of the edge that takes the TB's last read-out beat gets INDEX_ERROR in
-the TB's status word. One whose first beat is taken up to four edges after
-that edge is discarded and counted only, and one taken from the fifth edge
-after it belongs to the next TB in the slot.
+those cycles, and with e the edge that takes the TB's last read-out beat, a
+repeat whose first beat is taken at or before edge e - 4 gets INDEX_ERROR in
+the TB's status word, one taken from e - 3 to e + 4 is discarded and counted
+only, and one taken from e + 5 on belongs to the next TB in the slot.
 
 Descriptor
 ----------
@@ -342,8 +353,8 @@ rejects the descriptor with that REASON code.
    * - REASON
      - check
    * - 1 (slot busy)
-     - the slot holds a TB that is not yet retired, or discards the CBs of a
-       rejected TB
+     - the slot holds a TB that has not retired by the descriptor's transfer
+       edge, or discards the CBs of a rejected TB at that edge
    * - 4 (bad count)
      - C = 0 or C > 64
    * - 5 (bad size)
@@ -353,7 +364,8 @@ rejects the descriptor with that REASON code.
      - C * P > 524,288
    * - 2 (region overlap)
      - the TB's words, BASE to BASE + ceil(C * P / 64) - 1 modulo 8,192,
-       share a word with those of a slot that is not free
+       share a word with those of a slot that holds a TB; a slot in the
+       discard state holds none
 
 The overlap check uses the slots that hold a TB at edge 27 after the
 descriptor's transfer (edge 0). A TB that retires at or before that edge, so
@@ -399,7 +411,7 @@ Status
      - TB slot
    * - [4]
      - TB_CRC_OK
-     - the TB's CRC24A or CRC16 check passed; 0 for a rejected descriptor
+     - the TB's CRC24A or CRC16 check passed
    * - [11:5]
      - CB_CRC_FAILS
      - number of CBs whose CRC24B check failed (always 0 for C = 1)
@@ -419,10 +431,14 @@ Status
      - reserved
      - zero
 
+For a rejected descriptor every field but SLOT, REJECTED and REASON is 0.
+
 A TB's status word is sent when the TB retires, which is after its last
 read-out beat has been taken and every lane has dropped the slot. The slot is
 then free, and a descriptor for it may follow at once. Status words leave in
-the order in which their TBs retired. Up to 16 status words are queued, and
+the order in which their TBs retired. TBs retire one at a time, the lowest slot
+first among those whose last read-out beat has been taken, so a status word can
+follow that of a TB read out later. Match status words to packets by SLOT. Up to 16 status words are queued, and
 ``desc_ready`` stays low while the queue is full.
 
 While ``sts_valid`` is low, ``sts_data`` is not specified in the base design:
@@ -553,7 +569,7 @@ address and its data have been accepted, in either order. When a read and a
 write wait together, the order in which they are served is free, so a read of
 a register that a waiting write changes returns either value. Address bits
 [1:0] are ignored. A read of an unmapped address returns 0 and a write to one
-is ignored, both with OKAY. A write to a RW register changes only the bytes
+is ignored, both with OKAY. A write to a RO register is ignored, with OKAY. A write to a RW register changes only the bytes
 whose WSTRB bit is set.
 
 Registers
@@ -576,7 +592,8 @@ Registers
      - CTRL
      - RW
      - 0
-     - [7:0] LANE_EN, lane i takes CBs when bit i is set
+     - [7:0] LANE_EN, lane i takes CBs when bit i is set; [31:8] reserved,
+       read as 0, writes ignored
    * - 0x008
      - SLOTS
      - RO
@@ -586,12 +603,12 @@ Registers
      - TB_COUNT
      - counter
      - 0
-     - TBs retired
+     - accepted TBs retired
    * - 0x010
      - TB_CRC_FAIL_COUNT
      - counter
      - 0
-     - TBs retired with a failed TB CRC
+     - accepted TBs retired with a failed TB CRC
    * - 0x014
      - CB_CRC_FAIL_COUNT
      - counter
@@ -675,7 +692,11 @@ Where requests meet
    * - an AXI write and a counter event in one cycle
      - the counter is cleared and then counts the event
    * - an AXI write to CTRL and a lane at a CB boundary
-     - the lane's next CB uses the new LANE_EN bit if the write reached the
-       core before the CB's first beat was taken; the order is free otherwise
+     - a CB uses the LANE_EN bit with which the lane took its first beat. A CB
+       whose first beat is taken before the write's address and data have
+       both been accepted uses the old bit, and one whose first beat is taken
+       from the fourth ``clk`` edge after the later of the two transfers on
+       uses the new bit, when the slave has no other transaction open and no
+       read waiting. For a first beat in between, the bit used is free
    * - two TBs completing in one cycle
      - the lower slot is read out first

@@ -74,7 +74,8 @@ Units
    * - unit
      - work
    * - ``lane_rx``
-     - two-entry skid buffer, so that ``dec_ready`` is a register output
+     - two-entry skid buffer, so that ``dec_ready`` is a register output, with
+       the LANE_EN bit stored beside each beat as it is taken
    * - ``lane_params``
      - the lane's copy of the 16-entry slot table (base, P, K, C, B, CRC16
        flag, valid, discard), written by the parameter broadcast
@@ -484,7 +485,7 @@ first row below that applies.
    * - condition
      - lane action
      - report
-   * - LANE_EN bit clear
+   * - LANE_EN bit clear, as taken with the CB's first beat
      - takes and drops every beat
      - none
    * - slot free
@@ -602,8 +603,8 @@ Retirement
 ~~~~~~~~~~
 
 When the last read-out beat of a TB has been taken, the tracker broadcasts a
-clear of the slot and waits the fixed number of cycles in which every lane
-applies it. The TB then retires: its status word is queued, the slot is free and
+clear of the slot once the parameter bus is free, one slot at a time, the lowest
+first, and waits the fixed number of cycles in which every lane applies it. The TB then retires: its status word is queued, the slot is free and
 its SLOTS bit clears. A descriptor for the slot may follow at once, because no
 lane still holds the old parameters and the read-out no longer uses the region.
 
@@ -804,8 +805,11 @@ domains are single-cycle paths of the faster clock and need no exception.
 
 Timing is closed at SS (0.63 V, 100 C) for setup and hold and at FF for hold,
 with 5% OCV, 30 ps setup uncertainty and 8 ps hold uncertainty. In ``func``
-mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1, both clocks run at
-100 MHz and the scan ports have 4.0 ns budgets.
+mode ``scan_en`` is held at 0. In ``shift`` mode both clocks run at 100 MHz,
+the scan ports have 4.0 ns budgets, and ``scan_en`` is timed like them, since
+it switches between the last shift edge and the capture edge. The partition
+gives it 5.0 ns at its pin, because the top's buffer tree lies between the top
+port and that pin.
 
 Registers with enables are clock-gated through ``clock_gate``, whose test
 enable is ``scan_en``, so every flip-flop is clocked during shift. Each

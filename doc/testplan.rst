@@ -99,8 +99,8 @@ Runs
 
 The bench runs once per entry in this table, in the simulator, with
 ``+period_ns=1`` added. A run passes when its last line is ``BENCH PASS``. The
-cycle counts are those of the RTL of commit c1be8e3 (branch rtl-fix), with
-``+keep_going`` for the run that fails there (Verilator, one thread).
+cycle counts are those of the RTL of commit 2fad883 in the four-state
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +164,7 @@ cycle counts are those of the RTL of commit c1be8e3 (branch rtl-fix), with
        taken at a1 (served after the reset), and held read responses released
        for a0 and for a1 (delivered)
      - AXI reset alone, DR5
-     - 3,007
+     - 3,549
    * - ``+test=errors +seed=6``
      - REASON 4 (C = 0, C = 65), REASON 5 in each of its forms, REASON 2 and
        REASON 1 against a held TB, REASON 3 (C = 63, P = 8,424), the rejected
@@ -175,7 +175,7 @@ cycle counts are those of the RTL of commit c1be8e3 (branch rtl-fix), with
        lane a one-beat CB with index r >= C at C = 1 ahead of the TB's only
        valid CB, with INDEX_ERROR and ERROR_COUNT checked
      - Decoder stream errors, Descriptor
-     - 4,257
+     - 4,187
    * - ``+test=review +seed=7``
      - a descriptor waiting through reset; CBs in the cycle after their
        descriptor on lanes 3 and 7 with the slot moved to a new base each
@@ -189,25 +189,27 @@ cycle counts are those of the RTL of commit c1be8e3 (branch rtl-fix), with
        edge 28 after it and rejected with REASON 2 otherwise, both outcomes
        required
      - DR1, DR2, DR6, DR9, Status, Descriptor (overlap check)
-     - 16,759
+     - 16,379
    * - ``+test=registers +seed=8``
      - reset values of every register, address bits [1:0], unmapped reads and
        writes, writes to read-only registers, WSTRB on CTRL, address and data
        in either order with slow answers, a read beside a write of CTRL, a lane
-       with its LANE_EN bit clear taking and dropping CBs, counter clears with
+       with its LANE_EN bit clear taking and dropping CBs, three CBs of a TB
+       taken by lane 5 before its bit is cleared and then written, counter
+       clears with
        WSTRB 0000, the status queue with ``sts_ready`` held low (16 words, then
        ``desc_ready`` low), twelve REJECT_COUNT clears moved one cycle at a time
        across six rejections, and random traffic with ``ro_ready`` and
        ``sts_ready`` toggling
      - Registers, Status, Where requests meet
-     - 6,045
+     - 7,657
    * - ``+test=random +seed=9`` and ``+seed=10``
      - forty random TBs, C from 1 to 12 and one in ten from 13 to 64 with
        small CBs, random K', filler, CRC16 at C = 1, bases and lanes, 15% of
        TBs with a flipped bit, gaps in the decoder streams, ``ro_ready`` and
        ``sts_ready`` high 85% of the time
      - all of the above at random
-     - 9,929 and 10,643
+     - 10,569 and 8,897
    * - ``+test=contention +seed=11``
      - eight equal CBs starting in one cycle on eight lanes, on each bank in
        turn, whose unload times must follow round-robin lane order; on every
@@ -330,12 +332,10 @@ starts after the TB is closed leaves the data as the first copy made it, so the
 two outcomes of a repeat near the close are the same at the ports except for
 those bits.
 
-The interface gives INDEX_ERROR for a repeat whose first beat is taken at or
-before the fourth edge ahead of the edge that takes the TB's last read-out
-beat, and then speaks of repeats taken "up to four edges after that edge" and
-"from the fifth edge after it". The edge meant is not clear, so the bench
-checks only the first statement (repeats four and six edges ahead) and a
-repeat long after the TB retired.
+With e the edge that takes a TB's last read-out beat, the bench checks
+INDEX_ERROR for repeats taken at edges e - 4 and e - 6 and a repeat long after
+the TB retired, but not the repeats from e - 3 to e + 4, which are counted only,
+nor one taken at e + 5.
 
 Not checked
 -----------
