@@ -228,8 +228,8 @@ from the layout by ``flow/deseg/bumps.tcl``.
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 0.8% inside a partition and 2.2% from the bumps to the
 partitions' pins and the top's cells. Each SRAM counts as 3 mW. The
-partition's drop is 0.11% and the top's 0.99% from the bump feed points
-(release 1.1, run r23).
+partition's drop is 0.11% and the top's 0.63% from the bump feed points
+(run r31).
 
 The power on the bench's sustained workload at TT, as the sign-off command
 measures it, is given below for the modem's power budget. Every figure that
@@ -290,17 +290,17 @@ Scan
      - flip-flops
      - clock
    * - 0 to 15, two per partition
-     - 2,261 each
+     - 2,268 on chain 2i and 2,269 on chain 2i + 1 of partition i
      - ``clk``
    * - 16
-     - 14,611, the top's ``clk`` flip-flops
+     - 14,653, the top's ``clk`` flip-flops
      - ``clk``
    * - 17
-     - 90, the top's ``axi_clk`` flip-flops
+     - 92, the top's ``axi_clk`` flip-flops
      - ``axi_clk``
 
-The lengths are those of the base closure (``make checks``, run r15), whose
-scan shift simulation passes through all 18 chains. ``scan_en`` high selects
+The lengths are those of the layouts of run r31, spare flip-flops included,
+whose scan shift simulation passes through all 18 chains. ``scan_en`` high selects
 shift in every scan flip-flop and opens every clock gate. It is timed in shift
 mode with the scan ports' 4.0 ns budget, for its switch between the last shift
 edge and the capture edge. ``scan_in[i]`` and ``scan_out[i]`` are chain i, and ``scan_out``
