@@ -472,3 +472,14 @@ gives its cause, fix and figures.
      - 0
      - 2,759 and 10,372 (cells)
      - `r30 release 1.3 candidate at 751 and 786 ps <r30_release_1_3_candidate_751.rst>`_
+   * - r31
+     - all five
+     - new layouts for the lane-enable fix and the timed ``scan_en``;
+       sign-off with ``--record``; flat func1100 +6.3 base, +1.5 ECO'd
+     - +12.8, -8.2, +8.8, -16.6, -17.3 in func1100
+     - -53.3 (``deseg``, func1100)
+     - +9.8, +12.2, +10.2, +13.4, +13.4 (FF)
+     - 0
+     - 0
+     - 2,738 and 10,335 (cells)
+     - `r31 lane enable per beat and scan_en timed <r31_lane_enable_and_scan_en.rst>`_
