@@ -59,6 +59,7 @@ BLOCKS_deseg := lanebank
 rtl_files = $(shell tclsh flow/common/rtl_files.tcl rtl $(1) $(BLOCKS_$(1)))
 block_libs = $(foreach block,$(BLOCKS_$(1)),$(B)/$(block)/views/$(block)_$(2).lib)
 block_lefs = $(foreach block,$(BLOCKS_$(1)),$(B)/$(block)/views/$(block).lef)
+block_clocks = $(foreach block,$(BLOCKS_$(1)),$(B)/$(block)/views/$(block)_clock.txt)
 lib_files = $(call cell_libs,$(2)) $(MACRO_LIBS) $(call block_libs,$(1),$(2))
 
 export FLOW_DIR := flow
@@ -294,9 +295,9 @@ endef
 $(foreach mode,$(MODES),$(eval $(call timing_rules,$(mode))))
 
 # clock tree and its repair at both corners
-$(B)/%/cts/inputs.sha: $(B)/%/place/place.odb FORCE
+$(B)/%/cts/inputs.sha: $(B)/%/place/place.odb $$(call block_clocks,$$*) FORCE
 	$(call stamp,$< $(call stage_scripts,$*,cts) $(ROUTE_COMMON) constraints/$*.func.sdc $(SETRC_TCL) $(DONT_USE_FILE) \
-	  $(call block_lefs,$*) $(call block_libs,$*,SS) $(call block_libs,$*,FF),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS) $(call lib_files,$*,FF))
+	  $(call block_lefs,$*) $(call block_libs,$*,SS) $(call block_libs,$*,FF) $(call block_clocks,$*),$(TECH_LEF) $(CELL_LEFS) $(call lib_files,$*,SS) $(call lib_files,$*,FF))
 
 $(B)/%/cts/cts.odb: $(B)/%/cts/inputs.sha
 	@echo "clock tree of $*"
@@ -369,6 +370,7 @@ $(B)/$(1)/views/$(1)_%.lib: $(B)/$(1)/views/inputs.sha
 	  $(PNR) -log $$(@D)/views_$$*.log flow/common/views.tcl > /dev/null || { tail -20 $$(@D)/views_$$*.log; exit 1; }
 
 $(B)/$(1)/views/$(1).lef: $(B)/$(1)/views/$(1)_SS.lib ;
+$(B)/$(1)/views/$(1)_clock.txt: $(B)/$(1)/views/$(1)_SS.lib ;
 endef
 
 # layout picture, drawn by OpenROAD, which reads the DEF

@@ -115,3 +115,37 @@ proc set_spine_layers {bottom top} {
   set_net_layer_range $nets $bottom $top
   puts "spine nets: [llength $nets] nets on $bottom to $top"
 }
+
+# decoder inputs repaired without the partitions' lead
+# The top's clock tree clocks some partitions later than its own registers
+# (the property decoder_lead_ps on the partition, in ps), which the top's
+# timing counts in full. Flat timing counts its budget from the mean of all
+# registers, the partitions' included, and sees only part of that lead. The
+# repair therefore takes each lane's decoder inputs with their budget raised
+# by the lead, and extra 0 puts back the constraints' budget.
+proc decoder_lead_budget {extra} {
+  set block [ord::get_db_block]
+  set period [get_property [get_clocks clk] period]
+  set budget [expr {int(ceil(0.65 * $period - 1e-6))}]
+  set reference [at_mean_arrival clk]
+  set raised 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT"} continue
+    if {![regexp {^dec_([a-z]+)\[(\d+)\]$} [$port getName] -> field bit]} continue
+    set width [dict get {valid 1 last 1 data 64 tb 4 index 6} $field]
+    set inst [$block findInst u_lanebank[expr {$bit / $width}]]
+    if {$inst eq "NULL"} {
+      error "decoder wires: no partition for [$port getName]"
+    }
+    set lead 0.0
+    set property [odb::dbDoubleProperty_find $inst decoder_lead_ps]
+    if {$property ne "NULL"} {
+      set lead [$property getValue]
+    }
+    if {$lead <= 0.0} continue
+    set name [string map [list \[ \\\[ \] \\\]] [$port getName]]
+    set_input_delay {*}$reference -max [expr {$budget + $extra * $lead}] [get_ports $name]
+    incr raised
+  }
+  puts "decoder inputs with a lead: $raised, budget raised by [expr {$extra ? {the lead} : {nothing}}]"
+}

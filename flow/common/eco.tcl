@@ -53,6 +53,9 @@ proc read_extracted {file} {
 extract_parasitics -ext_model_file $rules
 read_extracted $stage/eco.spef
 report_stage base
+if {$top eq "deseg"} {
+  decoder_lead_budget 1
+}
 
 # banned cells
 # the kit update's part of the list is what the base list lacks
@@ -388,6 +391,9 @@ if {[llength $clashes]} {
 
 # database, DEF and netlist before extraction, which drops the router's
 # patches
+if {$top eq "deseg"} {
+  decoder_lead_budget 0
+}
 write_db $stage/final.odb
 write_def $stage/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $stage/$top.v

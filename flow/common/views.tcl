@@ -16,3 +16,23 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $env(STAGE_DIR)/
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $env(STAGE_DIR)/$top.lef
 }
+
+# mean clock arrival at the registers, late at SS, at which the parent's
+# clock tree aims the block's clock pin
+if {$corner eq "SS"} {
+  set channel [open $env(STAGE_DIR)/${top}_clock.txt w]
+  foreach clock [all_clocks] {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    if {!$count} {
+      error "no flip-flops on [get_name $clock]"
+    }
+    puts $channel [format "%s %.1f %d" [get_name $clock] [expr {$total / $count}] $count]
+  }
+  close $channel
+}

@@ -96,62 +96,62 @@ while {$target - $arrival > $step / 2} {
 }
 puts [format "axi_clk delayed by %d buffers: mean arrival %.1f ps against %.1f ps of clk" $stages $arrival $target]
 
-# partitions clocked with the top's registers
+# partitions clocked after the top's registers
 # The tree builder balances a partition by the late clock-tree figure of its
-# model, the arrival at its latest register, so its registers are clocked on
-# average half the model's spread (late minus early figure) before the
-# top's, and its port registers, which are among its first, earlier still.
-# The builder also leaves the partitions' pins up to 25 ps apart. Each pin
-# is delayed to one arrival at the slow corner, the pins' mean plus half
-# the spread, by a chain of tree buffers, each of which then takes the
-# drive and threshold that land the pin nearest that arrival. With the drive
-# fixed at 4, the pins landed up to 9.4 ps from it, and lane 7's capture
-# registers 9.4 ps ahead of the port registers' mean in flat timing.
-proc clock_tree_figure {lib kind} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)} $kind]
-  if {![regexp $pattern $text -> value]} {
-    error "no $kind clock tree path in $lib"
-  }
-  return $value
-}
+# model, the arrival at its latest register or SRAM, and leaves the pins up
+# to 25 ps apart and some 10 ps either side of that balance from one
+# placement to the next. Each pin is therefore delayed by a chain of tree
+# buffers to one arrival at the slow corner, which clocks the partition's
+# flip-flops, on the mean latency that its own views session measured, with
+# the top's flip-flops. Each chain buffer then takes the drive and threshold
+# that land the pin nearest its arrival.
+# The decoder inputs' budget runs from a top register's late arrival to the
+# partition's early one, and the 5% derate on both sides of some 400 ps of
+# tree takes about 40 ps from it, with no common path credited. Where a
+# partition's decoder inputs have hold to spare at FF, which the long wires
+# to the eastern partitions give, its pin is aimed up to 18 ps later. Where
+# they lack it, on the short western wires, it is aimed up to 15 ps earlier,
+# which saves hold padding that costs about twice its delay in setup at SS.
+# Flat timing counts the budget from the mean of all registers, so a lead
+# that most partitions took would move its reference with them. Beyond
+# those bounds the port registers of both levels left the 30 ps skew target
+# flat (47.6 ps with 18 ps and 32 ps, run r32). The partitions' outputs to
+# the top keep 45 ps or more, dec_ready's register being clocked a tree
+# level early in the partition.
 proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
-set partitions {}
-set pin_target 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
-  set lib [lsearch -inline -glob $env(LIB_FILES) "*/[$master getName]_SS.lib"]
-  if {$lib eq ""} {
-    error "no slow-corner model of [$master getName]"
+proc block_clock_latency {lib clock} {
+  set file [string map {_SS.lib _clock.txt} $lib]
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach line $lines {
+    if {[lindex $line 0] eq $clock} {
+      return [lindex $line 1]
+    }
   }
-  set spread [expr {[clock_tree_figure $lib max] - [clock_tree_figure $lib min]}]
-  set start [pin_arrival [$inst getName]/clk]
-  set pin_target [expr {$pin_target + $start + $spread / 2}]
-  lappend partitions $inst $start
+  error "no latency of $clock in $file"
 }
-if {![llength $partitions]} {
-  error "no partition on the clock tree"
-}
-set pin_target [expr {$pin_target / ([llength $partitions] / 2)}]
-set chain_flavours {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
-foreach {inst start} $partitions {
+
+# buffers ahead of a partition's clock pin until it lands within half a step
+proc delay_clock_pin {inst target} {
+  set block [ord::get_db_block]
   set pin [$inst findITerm clk]
   set name [$inst getName]/clk
-  set arrival $start
+  set arrival [pin_arrival $name]
   set step 0.0
-  set chain {}
-  while {$pin_target - $arrival > $step / 2} {
-    if {[llength $chain] == 10} {
-      error "$name arrives at $arrival ps, short of $pin_target ps, after 10 buffers"
+  set added {}
+  while {$target - $arrival > $step / 2} {
+    set stage 0
+    while {[$block findInst [$inst getName]_clock_delay_$stage] ne "NULL"} {
+      incr stage
     }
-    set stage [llength $chain]
+    if {$stage == 10} {
+      error "$name arrives at $arrival ps, short of $target ps, after 10 buffers"
+    }
     set net [$pin getNet]
-    set buffer [odb::dbInst_create $block $chain_cell [$inst getName]_clock_delay_$stage]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] [$inst getName]_clock_delay_$stage]
     set out [odb::dbNet_create $block [$inst getName]_clock_delay_${stage}_out]
     $out setSigType CLOCK
     $pin disconnect
@@ -165,13 +165,92 @@ foreach {inst start} $partitions {
     set before $arrival
     set arrival [pin_arrival $name]
     set step [expr {$arrival - $before}]
-    lappend chain [$buffer getName]
+    lappend added [$buffer getName]
   }
+  return $added
+}
+
+# the chain's last buffers taken out again while the pin lands late
+proc undelay_clock_pin {inst target chain} {
+  set block [ord::get_db_block]
+  set pin [$inst findITerm clk]
+  set name [$inst getName]/clk
+  while {[llength $chain]} {
+    set buffer [$block findInst [lindex $chain end]]
+    set out [[$buffer findITerm Y] getNet]
+    set in [[$buffer findITerm A] getNet]
+    set arrival [pin_arrival $name]
+    $pin disconnect
+    $pin connect $in
+    estimate_parasitics -placement
+    set earlier [pin_arrival $name]
+    if {$earlier < $target && $target - $earlier > $arrival - $target} {
+      $pin disconnect
+      $pin connect $out
+      estimate_parasitics -placement
+      break
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+    set chain [lrange $chain 0 end-1]
+  }
+  return $chain
+}
+
+# worst hold slack at FF over a partition's decoder inputs
+proc decoder_input_hold {inst} {
+  set pins [get_pins -quiet [$inst getName]/dec_* -filter "direction == input"]
+  if {![llength $pins]} {
+    error "[$inst getName] has no decoder input pins"
+  }
+  set paths [find_timing_paths -to $pins -path_delay min -scenes FF -group_path_count 10000 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    error "no hold path to the decoder inputs of [$inst getName]"
+  }
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set decoder_lead 18.0
+set decoder_lag 15.0
+set hold_keep 15.0
+set fast_share 0.7
+set top_arrival [mean_clock_arrival clk]
+set chain_flavours {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set partitions 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+  set lib [lsearch -inline -glob $env(LIB_FILES) "*/[$master getName]_SS.lib"]
+  if {$lib eq ""} {
+    error "no slow-corner model of [$master getName]"
+  }
+  incr partitions
+  set name [$inst getName]/clk
+  set start [pin_arrival $name]
+  set target [expr {$top_arrival - [block_clock_latency $lib clk]}]
+  set chain [delay_clock_pin $inst $target]
+
+  # the lead that the decoder inputs' hold allows, the chain's delay at FF
+  # taken as at most 0.7 of that at SS
+  set hold [decoder_input_hold $inst]
+  set lead [expr {max(-$decoder_lag, min($decoder_lead, ($hold - $hold_keep) / $fast_share))}]
+  set target [expr {$target + $lead}]
+  odb::dbDoubleProperty_create $inst decoder_lead_ps $lead
+  if {$lead < 0} {
+    set chain [undelay_clock_pin $inst $target $chain]
+  } else {
+    lappend chain {*}[delay_clock_pin $inst $target]
+  }
+
   foreach buffer $chain {
     set best {}
     foreach flavour $chain_flavours {
       replace_cell [get_cells $buffer] $flavour
-      set miss [expr {abs($pin_target - [pin_arrival $name])}]
+      set miss [expr {abs($target - [pin_arrival $name])}]
       if {![llength $best] || $miss < [lindex $best 1]} {
         set best [list $flavour $miss]
       }
@@ -179,8 +258,12 @@ foreach {inst start} $partitions {
     replace_cell [get_cells $buffer] [lindex $best 0]
   }
   set arrival [pin_arrival $name]
-  puts [format "%s delayed by %d buffers (%s), %.1f ps to %.1f ps against %.1f ps" $name [llength $chain] \
-    [join [lmap buffer $chain {get_property [get_cells $buffer] ref_name}] " "] [expr {$arrival - $start}] $arrival $pin_target]
+  puts [format "%s delayed by %d buffers (%s), %.1f ps to %.1f ps against %.1f ps, a lead of %.1f ps with %.1f ps of decoder input hold at FF" \
+    $name [llength $chain] [join [lmap buffer $chain {get_property [get_cells $buffer] ref_name}] " "] \
+    [expr {$arrival - $start}] $arrival $target $lead $hold]
+}
+if {!$partitions} {
+  error "no partition on the clock tree"
 }
 
 detailed_placement
@@ -190,13 +273,36 @@ report_stage tree
 report_clock_skew -setup
 report_clock_skew -hold
 
+# decoder input port buffers in SLVT
+# The placement's port buffers are regular-threshold BUFx2 cells, about
+# 40 ps at SS, and the repair leaves them alone since the port nets are
+# held. On the decoder inputs, where setup at SS is short, each takes the
+# SLVT cell of its drive.
+set swapped 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || ![string match dec_* [$port getName]]} continue
+  foreach term [[$port getNet] getITerms] {
+    set inst [$term getInst]
+    if {[regexp {^(BUFx\d+f?_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells [$inst getName]] ${stem}SL
+      $inst setDoNotTouch $held
+      incr swapped
+    }
+  }
+}
+puts "decoder input port buffers made SLVT: $swapped"
+
 # repair at both corners
+decoder_lead_budget 1
 repair_timing -setup
 set hold_margin 10
 repair_hold $hold_margin
 repair_timing -setup
 detailed_placement
 global_connect
+decoder_lead_budget 0
 
 # checks
 check_legal

@@ -16,6 +16,21 @@ proc repair_hold {margin} {
   }
   set_dont_use $wide
   repair_timing -hold -hold_margin $margin
+
+  # The repair still takes some regular and low-threshold buffers, and the
+  # decoder inputs of the western lanes took chains of them (run r32). Each
+  # becomes SLVT at its drive, and hold is repaired once more.
+  set swapped 0
+  foreach inst [get_cells -quiet hold*] {
+    if {[regexp {^(BUFx\d+f?_ASAP7_75t_)(R|L)$} [get_property $inst ref_name] -> stem]} {
+      replace_cell $inst ${stem}SL
+      incr swapped
+    }
+  }
+  puts "hold buffers made SLVT: $swapped"
+  if {$swapped} {
+    repair_timing -hold -hold_margin $margin
+  }
   unset_dont_use $wide
   set channel [open $::env(DONT_USE_FILE)]
   set_dont_use [read $channel]

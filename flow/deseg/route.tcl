@@ -37,6 +37,7 @@ proc status_budget {margin} {
   set_output_delay {*}[at_mean_arrival clk] -max [expr {$budget + $margin}] [get_ports -filter "direction == output" sts_*]
 }
 status_budget 60
+decoder_lead_budget 1
 
 # repair on the global routes
 # scan_en is a constant in the functional constraints, so its buffer tree
@@ -120,5 +121,6 @@ for {set round 1} {$round <= 3} {incr round} {
   write_spef $stage/route.spef
   read_spef $stage/route.spef
 }
+decoder_lead_budget 0
 write_db $stage/route.odb
 report_stage routed

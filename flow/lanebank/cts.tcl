@@ -119,6 +119,30 @@ foreach pin $gate_pins {
   $buffer setPlacementStatus PLACED
   puts "[[$pin getInst] getName]/CLK beside [$chosen getName]"
 }
+
+# dec_ready register one tree level up
+# dec_ready crosses the die back to the decoder, and at the top its budget
+# is the tightest after the decoder inputs', which gain when the partition
+# is clocked later. Its register's own input has over 100 ps to spare, so
+# the register is moved from its leaf buffer onto that buffer's input net,
+# which clocks it about one buffer delay earlier.
+set term [[[$block findBTerm dec_ready] getNet] getFirstOutput]
+while {![string match SDF* [[[$term getInst] getMaster] getName]]} {
+  set inst [$term getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    error "dec_ready is driven through [$inst getName], not through buffers from a register"
+  }
+  set term [[[$inst findITerm A] getNet] getFirstOutput]
+}
+set ready_register [$term getInst]
+set ready_clock [$ready_register findITerm CLK]
+set leaf [[[$ready_clock getNet] getFirstOutput] getInst]
+if {![string match BUF* [[$leaf getMaster] getName]]} {
+  error "[$ready_register getName] is clocked by [$leaf getName], not by a tree buffer"
+}
+$ready_clock disconnect
+$ready_clock connect [[$leaf findITerm A] getNet]
+puts "[$ready_register getName] moved from [$leaf getName] to its input net"
 detailed_placement
 global_connect
 
