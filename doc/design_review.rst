@@ -16,8 +16,11 @@ second such review of the plan's section "Spare cells and metal-only ECO" as
 first written. SG1 to SG5 come from a review by reading of the plan for the
 1.1 GHz speed grade of release 1.3, before its section was written, and SR1
 to SR11 from a second such review of the section "Release 1.3: a 1.1 GHz
-speed grade" as first written, given only the requirements and the plan. The
-last column names the bench run or the run that covers the fix.
+speed grade" as first written, given only the requirements and the plan.
+CK1 to CK6 come from a review by reading of the section "Clocks and modes"
+after the partitions' clock pins were moved by their decoder inputs' hold,
+given only the requirements and the plan. The last column names the bench
+run or the run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -542,3 +545,55 @@ last column names the bench run or the run that covers the fix.
      - Answered, not changed. The goal scales all but the SRAM allowance, as
        SG5 fixed it. The measured power is recorded against it.
      - power configurations in ``func1100`` (run r29)
+   * - CK1
+     - high
+     - The top's timing already sees each partition's clock offset, so raising
+       a lane's decoder budget by its lead during repair would make the top
+       repair to a figure that neither its own timing nor flat timing reads.
+     - Answered, not changed. The raise applies to the repair inside the
+       routing stages only, and only to lanes clocked later, whose lead flat
+       timing sees in part because its reference moves with the partitions.
+       Without it the repair left lane 7's wire with one drive-6 stage of
+       89 ps and flat timing at -10.2 ps; with it +10.9 ps, and +6.3 ps worst
+       over all lanes against +25.1 ps in the top's sign-off timing.
+     - flat timing and ``deseg`` sign-off in ``func1100`` (run r32)
+   * - CK2
+     - high
+     - Lanes 18 ps late and 15 ps early, with the ``dec_ready`` register a
+       tree level earlier still, could leave the port registers more than
+       30 ps from their mean in flat timing.
+     - The bounds were set by that measure. With lane 0 clocked 32 ps early
+       the skew read 47.6 ps, and with the 15 ps bound 25.5 ps. The bounds
+       are at SS, and the targets check measures the skew on every layout.
+     - port-register skew target, flat timing at SS (run r32)
+   * - CK3
+     - medium
+     - A chain landed by an RVT buffer and one landed by an SLVT buffer
+       arrive together at SS but apart at FF, which moves hold on the
+       boundary paths with the threshold chosen.
+     - Answered, not changed. Hold at FF on every boundary path is repaired
+       after the chains are built and signed off at FF in every mode.
+     - ``deseg`` sign-off, hold at FF (run r32)
+   * - CK4
+     - medium
+     - The shift is chosen by the decoder inputs' hold, but it moves every
+       boundary path: the partition's other registered inputs need more hold
+       delay when it is late, and its outputs launch early when it is early.
+     - Answered, not changed. The top's hold repair pads the other boundary
+       paths, which have setup to spare (partition inputs and outputs to the
+       top +45 ps or more in ``func1100`` at SS), and sign-off times them.
+     - ``deseg`` sign-off, setup and hold in every mode (run r32)
+   * - CK5
+     - medium
+     - The kit-update ECO keeps the base's chains and leads, while it changes
+       the partition's latency and the wires to each pin by different
+       amounts.
+     - Answered, not changed. The ECO keeps the base's clock tree, and its
+       own sign-off and flat timing judge the result.
+     - ``deseg-eco`` sign-off and flat timing of the ECO'd layout (run r32)
+   * - CK6
+     - low
+     - Nothing shows that three buffers cover the chain's range.
+     - The chains hold one or two buffers, 22 to 54 ps at SS, and the stage
+       stops with an error at ten.
+     - clock tree stage log (run r32)

@@ -61,7 +61,9 @@ The partition's own views sit beside them under ``build/lanebank`` and
 the partitions' netlists and parasitics, since the top's timing model hides
 the partitions. Each timing model was written in a session of its own, from
 the functional constraints without driving cells, so a model's clock-to-output
-and hold arcs hold the figures of its own corner only. The SRAM has no layout
+and hold arcs hold the figures of its own corner only. The partition's views
+also hold ``lanebank_clock.txt``, the mean clock latency of its flip-flops at
+SS (late, with OCV), which the top's clock tree aims at. The SRAM has no layout
 in the kit and stays a black box with its LEF pins in every GDS.
 
 The abstract has its signal pins on M4, M6 and M7 along the west, east and

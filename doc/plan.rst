@@ -829,15 +829,29 @@ buffer delay of that of the ``clk`` registers. The chain is of the same SLVT
 buffers as the trees, so the two clocks stay matched at FF.
 
 The tree builder balances each partition by its model's late clock-tree
-figure, the arrival at its latest register, which would clock the
-partition's registers on average half the model's spread (late minus early
-figure, 74.6 ps at SS) ahead of the top's, and it leaves the partitions' pins
-up to 25 ps apart. A chain of one to three tree buffers ahead of each
-partition's clock pin delays every pin to one arrival at SS, the pins' mean
-plus half the spread, and each buffer of the chain takes the threshold (SLVT,
-LVT or RVT) that lands its pin nearest that arrival. Flat timing then finds
-the port registers of both levels within 20.5 ps of their mean at SS (run
-r16).
+figure, the arrival at its latest register or SRAM, and leaves the
+partitions' pins up to 25 ps apart and some 10 ps either side of that balance
+from one placement to the next. A chain of up to three tree buffers ahead of
+each partition's clock pin therefore lands the pin at one arrival at SS: the
+mean arrival at the top's flip-flops less the partition's mean flip-flop
+latency, which the partition's views session at SS writes beside its Liberty
+views (``lanebank_clock.txt``). Each buffer of the chain takes the drive and
+threshold (SLVT, LVT or RVT) that land its pin nearest that arrival.
+
+A decoder input's budget runs from a top register's late arrival to the
+partition's early one, and 5% OCV on both sides of about 400 ps of tree
+takes about 40 ps from it. Each partition's pin is therefore moved from that
+arrival by its decoder inputs' hold at FF, measured once the chain is built:
+up to 18 ps later where hold is to spare, on the long wires to the eastern
+partitions, and up to 15 ps earlier where hold is short, on the western
+ones, which saves hold buffers that cost about twice their delay in setup at
+SS. The top's repair takes each lane's decoder inputs with their budget
+raised by its partition's lead, because flat timing counts the budget from
+the mean of all registers, which moves with the partitions. The two bounds
+keep the port registers of both levels within the 30 ps skew target in flat
+timing. Hold buffers and the decoder input port buffers of the top are SLVT.
+Inside the partition the register that drives ``dec_ready`` is clocked one
+tree level early, since its own input has over 100 ps to spare.
 
 Scan
 ----
@@ -2050,8 +2064,7 @@ Building both levels at 909 ps was the first change. The repair then
 swaps the cells that the 1,000 ps layout left alone. On the first such base
 the partition's worst register path has +62 ps in ``func1100``, and the flat
 decoder inputs read +16.6 ps on lanes 0 and 1 and +29.3 ps on lane 7 (run
-r28). The decoder capture registers are therefore not clocked later, and the
-register that drives ``dec_ready`` keeps its clock.
+r28). On that base the decoder capture registers were not clocked later.
 
 With budgets of 776 and 760 ps the new base kept +7.9 ps in flat timing, but
 after the kit-update ECO lane 7's ``dec_tb[28]`` input missed by 2.2 ps (run
