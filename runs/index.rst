@@ -483,3 +483,15 @@ gives its cause, fix and figures.
      - 0
      - 2,738 and 10,335 (cells)
      - `r31 lane enable per beat and scan_en timed <r31_lane_enable_and_scan_en.rst>`_
+   * - r32
+     - all five
+     - partitions' clock pins by their decoder inputs' hold, ``dec_ready``
+       a tree level early; sign-off with ``--record``; flat func1100 +6.3
+       base, +4.3 ECO'd
+     - +34.4, +25.1, +30.6, +23.7, +23.1 in func1100
+     - 0
+     - +10.4, +15.0, +10.5, +14.9, +14.9 (FF)
+     - 0
+     - 0
+     - 2,735 and 10,508 (cells)
+     - `r32 partitions clocked by their decoder inputs' hold <r32_partition_clock_by_decoder_hold.rst>`_
