@@ -64,7 +64,7 @@ define power_selftest_case
 	  > $(POWER_SELFTEST)/$(1)/run.log 2>&1; then echo "power bench passed the RTL with $(1)"; exit 1; fi
 	@grep -q '^POWER BENCH FAIL .* first in $(3)' $(POWER_SELFTEST)/$(1)/run.log && grep -q '^case $(4)' $(POWER_SELFTEST)/$(1)/run.log \
 	  || { grep -v warning $(POWER_SELFTEST)/$(1)/run.log | tail -20; echo "power bench failed for another reason ($(1))"; exit 1; }
-	@echo "power bench self-test, $(1): $$(grep '^case \|^POWER BENCH FAIL [0-9]' $(POWER_SELFTEST)/$(1)/run.log | tr '\n' ' ')"
+	@echo "power bench self-test, $(1), failed as it should: $$(grep '^case \|^POWER BENCH FAIL [0-9]' $(POWER_SELFTEST)/$(1)/run.log | tr '\n' ' ')"
 endef
 
 power-bench-selftest: $$(power_bench_files) tests/cases/gate_early_enable.patch tests/cases/queue_gate_no_reset.patch
