@@ -17,6 +17,10 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# a self-test's messages of the check it feeds a bad input, marked as
+# expected: $(1) the check
+expected = sed "s/^/$(1) self-test, failed as it should: /"
+
 include tools/tools.mk
 
 # kit, where the machine's environment does not name it
@@ -146,7 +150,9 @@ define kit_selftest_case
 	@mkdir -p $(KIT_SELFTEST)/$(1)
 	@if tclsh flow/kit/derive.tcl $(2) $(PLATFORM_DIR)/setRC.tcl $(3) build/common/dont_use.txt $(KIT_SELFTEST)/$(1) \
 	  > $(KIT_SELFTEST)/$(1).log 2>&1; then echo "kit update derived from a bad input ($(1))"; exit 1; fi
-	@grep -m1 '$(4)' $(KIT_SELFTEST)/$(1).log || { head -5 $(KIT_SELFTEST)/$(1).log; echo "kit update failed for another reason ($(1))"; exit 1; }
+	@grep -m1 '$(4)' $(KIT_SELFTEST)/$(1).log > $(KIT_SELFTEST)/$(1).expected \
+	  || { head -5 $(KIT_SELFTEST)/$(1).log; echo "kit update failed for another reason ($(1))"; exit 1; }
+	@$(call expected,kit update ($(1))) $(KIT_SELFTEST)/$(1).expected
 endef
 
 kit-eco-selftest: build/common/dont_use.txt flow/kit/derive.tcl
@@ -456,7 +462,10 @@ latency-selftest: $$(latency_files)
 	@printf '%s\n' $(latency_files) > $(B)/latency/files.f
 	@if $(SIMULATE) -f $(B)/latency/files.f --top latency_tb --seed 1 +limit=7 > $(B)/latency/selftest.log 2>&1; then \
 	  echo "latency check passed a limit of 7 cycles"; exit 1; \
-	else grep '^LATENCY FAIL' $(B)/latency/selftest.log; fi
+	fi
+	@grep '^LATENCY FAIL' $(B)/latency/selftest.log > $(B)/latency/selftest.expected \
+	  || { tail -20 $(B)/latency/selftest.log; echo "latency check failed for another reason"; exit 1; }
+	@$(call expected,latency) $(B)/latency/selftest.expected
 
 # sign-off groups that need only the sources, at both levels
 .PHONY: ci-signoff ci-early
@@ -492,26 +501,41 @@ endif
 # grade's mode run beside it (three checks), and the project's own checks on
 # the three layouts. No other run may share the machine's memory with it
 # (run r30). It runs outside CI, goes on past a failing part, and passes
-# only with SIGNOFF PASS everywhere. SIGNOFF_FLAGS=--release applies the
-# release bars.
+# only with SIGNOFF PASS everywhere and every own check and self-test
+# passing. SIGNOFF_FLAGS=--release applies the release bars. A self-test
+# prints the messages of the check it feeds a bad input, which are expected;
+# the last lines list every part with its verdict, also kept in
+# $(SIGNOFF_SUMMARY).
 SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix -eco,$(LEVELS)) deseg-metal-eco
 SIGNOFF_FLAGS ?=
+SIGNOFF_SUMMARY := $(B)/signoff-summary.txt
+SIGNOFF_OWN := checks checks-selftest power-bench power-bench-selftest power-breakdown power-breakdown-selftest \
+  eco-check-selftest kit-eco-selftest mutant-proofs mutant-proofs-selftest eco-checks metal-checks metal-bench \
+  metal-bench-selftest xprop-metal-selftest metal-eco-diff-selftest metal-eco-frozen-selftest metal-eco-supply-selftest \
+  decoder-lanes decoder-layers
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory all || status=1; \
-	$(MAKE) --no-print-directory eco eco-check || status=1; \
-	$(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-tb || status=1; \
+	@mkdir -p $(B) && : > $(SIGNOFF_SUMMARY); status=0; \
+	verdict() { if [ "$$1" = 0 ]; then word=pass; else word=FAIL; status=1; fi; \
+	  shift; printf '%-4s  %s\n' $$word "$$*" >> $(SIGNOFF_SUMMARY); }; \
+	$(MAKE) --no-print-directory all; verdict $$? layouts of both levels, their GDS and views; \
+	$(MAKE) --no-print-directory eco eco-check; verdict $$? kit-update ECO of both levels and its count; \
+	$(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-tb; verdict $$? metal-only ECO of the top, its views and bench; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  checks=$$(case $$config in lanebank*) echo placement,power,goals;; *) echo bench,power,goals;; esac); \
 	  signoff run signoff/$$config.power1100.toml --only $$checks --out $(B)/signoff/$$config-power1100 \
 	    > $(B)/signoff-$$config-power1100.log 2>&1 & power=$$!; \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$$config | tee $(B)/signoff-$$config.log; \
-	  tail -1 $(B)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  last=$$(tail -1 $(B)/signoff-$$config.log); \
+	  case "$$last" in "SIGNOFF PASS"*) verdict 0 $$config: $$last;; *) verdict 1 $$config: $$last;; esac; \
 	  wait $$power; cat $(B)/signoff-$$config-power1100.log; \
-	  tail -1 $(B)/signoff-$$config-power1100.log | grep -q '^SIGNOFF PARTIAL' || status=1; \
+	  last=$$(tail -1 $(B)/signoff-$$config-power1100.log); \
+	  case "$$last" in "SIGNOFF PARTIAL"*) verdict 0 $$config.power1100: $$last;; *) verdict 1 $$config.power1100: $$last;; esac; \
 	done; \
-	$(MAKE) --no-print-directory -k checks checks-selftest power-bench power-bench-selftest power-breakdown power-breakdown-selftest eco-check-selftest kit-eco-selftest mutant-proofs mutant-proofs-selftest || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory -k metal-checks metal-bench metal-bench-selftest xprop-metal-selftest metal-eco-diff-selftest metal-eco-frozen-selftest metal-eco-supply-selftest decoder-lanes decoder-layers || status=1; \
+	for target in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory -k $$target; verdict $$? make $$target; \
+	done; \
+	echo; echo "make signoff: every part and its verdict"; cat $(SIGNOFF_SUMMARY); \
+	failed=$$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)); parts=$$(wc -l < $(SIGNOFF_SUMMARY)); \
+	if [ $$status = 0 ]; then echo "MAKE SIGNOFF PASS: $$parts parts"; else echo "MAKE SIGNOFF FAIL: $$failed of $$parts parts"; fi; \
 	exit $$status

@@ -70,7 +70,7 @@ scan-selftest: $(CHECKS)/scan/lanebank/inputs.sha $(CHECKS)/cells/cells.txt test
 	    echo "scan check passed a netlist with a chain link $$mode"; exit 1; \
 	  fi; \
 	  grep -q '^SCAN FAIL' $$dir/run.log || { tail -20 $$dir/run.log; echo "scan check did not run"; exit 1; }; \
-	  echo "scan self-test, link $$mode: $$(grep -m3 '^chain [0-9]*: [lsu]' $$dir/run.log | tr '\n' ' ')$$(grep '^SCAN FAIL' $$dir/run.log)"; \
+	  echo "scan self-test, link $$mode, failed as it should: $$(grep -m3 '^chain [0-9]*: [lsu]' $$dir/run.log | tr '\n' ' ')$$(grep '^SCAN FAIL' $$dir/run.log)"; \
 	done
 
 # four-state reset
@@ -99,8 +99,9 @@ xprop-selftest: $$(xprop_files) tests/cases/xprop_fifo_count_reset.patch
 	@if timeout $(CHECK_TIMEOUT) $(call rtl_simulate_bench_only,$(XPROP_SELFTEST)/files.f,xprop_tb) > $(XPROP_SELFTEST)/run.log 2>&1; then \
 	  echo "four-state check passed the RTL without a reset"; exit 1; \
 	fi
-	@grep '^XPROP FAIL .* unknown control outputs' $(XPROP_SELFTEST)/run.log \
+	@grep '^XPROP FAIL .* unknown control outputs' $(XPROP_SELFTEST)/run.log > $(XPROP_SELFTEST)/run.expected \
 	  || { tail -20 $(XPROP_SELFTEST)/run.log; echo "four-state check did not run"; exit 1; }
+	@$(call expected,four-state) $(XPROP_SELFTEST)/run.expected
 
 # flat timing
 # Each level's parasitics come from its stage's SPEF, one named for the
@@ -170,28 +171,47 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,SS FF,$(flat_folder_$
 	@python3 flow/checks/flat_verdict.py $^
 
 # A missing parasitics file named explicitly, the partitions without their
-# parasitics, and the clk period halved, which must cost its setup slack
-# at least 400 ps against the run above.
+# parasitics, and the clk period halved. The halved period must fail the
+# verdict and move the worst setup slack between clk's registers by the
+# whole cut, within the summaries' rounding; the worst slack of all paths
+# moves less where a port path is worst, since a port budget is a share of
+# the period. The comparison itself must fail on the as-built summary given
+# twice.
 FLAT_SELFTEST := $(FLAT)/selftest
+FLAT_CUT_PS := $(shell expr $(FUNC_PERIOD_PS) / 2)
+
+# $(1) summary as built, $(2) summary with the period cut, $(3) the cut (ps)
+flat_register_drop = awk -v cut=$(3) '$$1 == "reg_setup_slack_ps" {slack[FILENAME] = $$2} \
+  END {if (!(ARGV[1] in slack) || !(ARGV[2] in slack)) {print "flat timing self-test: no register-to-register slack"; exit 2}; \
+  drop = slack[ARGV[1]] - slack[ARGV[2]]; \
+  printf "flat timing self-test: setup slack between registers %.1f ps as built, %.1f ps with the period cut by %d ps, %.1f ps less\n", \
+    slack[ARGV[1]], slack[ARGV[2]], cut, drop; \
+  if (drop < cut - 0.2 || drop > cut + 0.2) exit 1}' $(1) $(2)
 
 flat-timing-selftest: $(FLAT)/$(FLAT_TOP).SS.txt
 	@rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
 	@if $(call flat_session,$(FLAT_TOP),SS,$(FLAT_SELFTEST)/missing.txt,constraints/$(FLAT_TOP).func.sdc,$(FLAT_SELFTEST)/none.spef,$(call \
 	  flat_blocks,$(FLAT_TOP),SS),$(FUNC_PERIOD_PS)); then echo "flat timing ran without its parasitics file"; exit 1; fi
-	@grep -h 'no parasitics file' $(FLAT_SELFTEST)/missing.log || { echo "flat timing failed for another reason"; exit 1; }
+	@grep -h 'no parasitics file' $(FLAT_SELFTEST)/missing.log > $(FLAT_SELFTEST)/missing.expected \
+	  || { echo "flat timing failed for another reason"; exit 1; }
+	@$(call expected,flat timing) $(FLAT_SELFTEST)/missing.expected
 	@$(call flat_session,$(FLAT_TOP),SS,$(FLAT_SELFTEST)/bare.txt,constraints/$(FLAT_TOP).func.sdc,$(call flat_spef,$(FLAT_TOP),SS),,$(FUNC_PERIOD_PS))
 	@if python3 flow/checks/flat_verdict.py $(FLAT_SELFTEST)/bare.txt > $(FLAT_SELFTEST)/bare.verdict; then \
 	  echo "flat timing passed partitions without parasitics"; exit 1; fi
-	@grep 'without parasitics FAIL' $(FLAT_SELFTEST)/bare.verdict || { cat $(FLAT_SELFTEST)/bare.verdict; exit 1; }
+	@grep 'without parasitics FAIL' $(FLAT_SELFTEST)/bare.verdict > $(FLAT_SELFTEST)/bare.expected || { cat $(FLAT_SELFTEST)/bare.verdict; exit 1; }
+	@$(call expected,flat timing) $(FLAT_SELFTEST)/bare.expected
 	@$(call flat_session,$(FLAT_TOP),SS,$(FLAT_SELFTEST)/cut.txt,constraints/$(FLAT_TOP).func.sdc,$(call \
-	  flat_spef,$(FLAT_TOP),SS),$(call flat_blocks,$(FLAT_TOP),SS),$(shell expr $(FUNC_PERIOD_PS) / 2))
-	@grep -qx 'period_ps 500.0' $(FLAT_SELFTEST)/cut.txt || { echo "the clk period was not cut"; exit 1; }
+	  flat_spef,$(FLAT_TOP),SS),$(call flat_blocks,$(FLAT_TOP),SS),$(FLAT_CUT_PS))
+	@grep -qx 'period_ps $(FLAT_CUT_PS).0' $(FLAT_SELFTEST)/cut.txt || { echo "the clk period was not cut"; exit 1; }
 	@if python3 flow/checks/flat_verdict.py $(FLAT_SELFTEST)/cut.txt > $(FLAT_SELFTEST)/cut.verdict; then \
 	  echo "flat timing passed a halved period"; exit 1; fi
-	@grep 'SS at 500 ps setup: .* FAIL' $(FLAT_SELFTEST)/cut.verdict || { cat $(FLAT_SELFTEST)/cut.verdict; exit 1; }
-	@awk '$$1 == "setup_slack_ps" {slack[FILENAME] = $$2} END {if (slack[ARGV[2]] > slack[ARGV[1]] - 400) exit 1; \
-	  printf "setup slack %.1f ps with the period halved, %.1f ps as built\n", slack[ARGV[2]], slack[ARGV[1]]}' \
-	  $(FLAT)/$(FLAT_TOP).SS.txt $(FLAT_SELFTEST)/cut.txt || { echo "halving the period hardly moved the setup slack"; exit 1; }
+	@grep 'SS at $(FLAT_CUT_PS) ps setup: .* FAIL' $(FLAT_SELFTEST)/cut.verdict > $(FLAT_SELFTEST)/cut.expected \
+	  || { cat $(FLAT_SELFTEST)/cut.verdict; exit 1; }
+	@$(call expected,flat timing) $(FLAT_SELFTEST)/cut.expected
+	@if $(call flat_register_drop,$(FLAT)/$(FLAT_TOP).SS.txt,$(FLAT)/$(FLAT_TOP).SS.txt,$(FLAT_CUT_PS)) > $(FLAT_SELFTEST)/same.log; then \
+	  cat $(FLAT_SELFTEST)/same.log; echo "the period comparison passed two equal summaries"; exit 1; fi
+	@$(call flat_register_drop,$(FLAT)/$(FLAT_TOP).SS.txt,$(FLAT_SELFTEST)/cut.txt,$(FLAT_CUT_PS)) \
+	  || { echo "halving the period did not move the setup slack between registers by the cut"; exit 1; }
 
 # targets that sign-off does not measure
 # The latency run is the Makefile's own. Port registers are timed flat at

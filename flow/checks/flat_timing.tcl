@@ -74,6 +74,15 @@ puts $summary [format "period_ps %.1f" [get_property [get_clocks clk] period]]
 if {$env(ROLE) eq "slow"} {
   puts $summary [format "setup_slack_ps %.1f" [sta::worst_slack -max]]
   puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+  # worst setup slack from register to register of clk, whose required
+  # times all move with clk's period; port paths keep a share of it
+  set paths [find_timing_paths -path_delay max -from [all_registers -clock clk -edge_triggered -clock_pins] \
+    -to [all_registers -clock clk -edge_triggered -data_pins] -group_path_count 1]
+  if {![llength $paths]} {
+    error "flat timing: no path between registers of clk"
+  }
+  set slacks [lmap path $paths {get_property $path slack}]
+  puts $summary [format "reg_setup_slack_ps %.1f" [tcl::mathfunc::min {*}$slacks]]
 }
 puts $summary [format "hold_slack_ps %.1f" [sta::worst_slack -min]]
 puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]

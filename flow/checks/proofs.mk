@@ -29,7 +29,7 @@ mutant-proofs: $(foreach name,$(PROOF_NAMES),$(PROOFS)/$(name)/pass.txt)
 	@cat $^
 
 mutant-proofs-selftest: $(foreach name,$(PROOF_NAMES),$(PROOFS)/selftest/$(name).txt)
-	@cat $^
+	@$(call expected,mutant proof) $^
 
 proof_inputs = rtl/*.sv sim/ICGx1_ASAP7_75t_R.v tests/proofs/proof_clock.v tests/proofs/$(1).sv flow/checks/mutant_proof.py
 

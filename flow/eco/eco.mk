@@ -141,7 +141,8 @@ eco-check-selftest:
 	  name=$${entry%%:*}; log=$(ECO_ROOT)/selftest/$$name.log; \
 	  if $(call eco_selftest_case,lanebank,$(ECO_CASES)_$$name.def) > $$log 2>&1; then \
 	    cat $$log; echo "the ECO check passed a bad input ($$name)"; exit 1; fi; \
-	  grep -m1 "$${entry#*:}" $$log || { cat $$log; echo "the ECO check failed for another reason ($$name)"; exit 1; }; \
+	  grep -m1 "$${entry#*:}" $$log > $$log.expected || { cat $$log; echo "the ECO check failed for another reason ($$name)"; exit 1; }; \
+	  $(call expected,ECO check ($$name)) $$log.expected; \
 	done
 
 # own checks on the ECO'd layouts

@@ -52,4 +52,6 @@ metal-bench-selftest: $(metal_sources) $(METAL_TB_PATCH)
 	$(call metal_copy,$(METAL_BENCH)/selftest,)
 	$(call metal_runs,$(METAL_BENCH)/selftest)
 	@if grep -v ': exit 1$$' $(METAL_BENCH)/selftest/exits.txt; then echo "metal bench did not fail every run on the RTL without its patch"; exit 1; fi
-	@python3 flow/metal/bench_verdict.py --miss $(call metal_logs,$(METAL_BENCH)/selftest)
+	@python3 flow/metal/bench_verdict.py --miss $(call metal_logs,$(METAL_BENCH)/selftest) > $(METAL_BENCH)/selftest/verdict.txt \
+	  || { cat $(METAL_BENCH)/selftest/verdict.txt; exit 1; }
+	@$(call expected,metal bench) $(METAL_BENCH)/selftest/verdict.txt

@@ -82,9 +82,10 @@ xprop-metal-selftest: $$(xprop_files) $(METAL_XPROP)/xprop_tb.sv
 	@printf '%s\n' $(call lint_files,deseg) $(CELL_MODELS) $(METAL_XPROP)/xprop_tb.sv > $(METAL_XPROP)/selftest/files.f
 	@if timeout $(CHECK_TIMEOUT) $(call rtl_simulate_bench_only,$(METAL_XPROP)/selftest/files.f,xprop_tb) \
 	  > $(METAL_XPROP)/selftest/run.log 2>&1; then echo "four-state check passed the unpatched RTL"; exit 1; fi
-	@grep '^XPROP FAIL .* unknown control outputs' $(METAL_XPROP)/selftest/run.log \
+	@grep '^XPROP FAIL .* unknown control outputs' $(METAL_XPROP)/selftest/run.log > $(METAL_XPROP)/selftest/run.expected \
 	  || { tail -20 $(METAL_XPROP)/selftest/run.log; echo "four-state check did not run"; exit 1; }
-	@grep -m4 'ro_last\|ro_tb\|ro_bytes\|sts_data' $(METAL_XPROP)/selftest/run.log
+	@grep -m4 'ro_last\|ro_tb\|ro_bytes\|sts_data' $(METAL_XPROP)/selftest/run.log >> $(METAL_XPROP)/selftest/run.expected || true
+	@$(call expected,metal-ECO four-state) $(METAL_XPROP)/selftest/run.expected
 
 # the difference between the patched netlist and the layout's, as a change
 # list for the layout stage; scan is compared in functional mode, as
@@ -197,7 +198,8 @@ metal-eco-frozen-selftest: $(METAL_DIFF)/changes.txt
 	  cat $(METAL_FROZEN_SELFTEST)/signoff.log; echo "the frozen check passed a layout with a moved cell"; exit 1; fi
 	@grep -q '^FAIL  *frozen' $(METAL_FROZEN_SELFTEST)/signoff.log && grep -q 'cells_moved=1' $(METAL_FROZEN_SELFTEST)/signoff.log \
 	  || { tail -20 $(METAL_FROZEN_SELFTEST)/signoff.log; echo "the frozen check failed for another reason"; exit 1; }
-	@grep '^FAIL  *frozen\|fail base_layers\|^figures' $(METAL_FROZEN_SELFTEST)/signoff.log
+	@grep '^FAIL  *frozen\|fail base_layers\|^figures' $(METAL_FROZEN_SELFTEST)/signoff.log > $(METAL_FROZEN_SELFTEST)/signoff.expected
+	@$(call expected,frozen) $(METAL_FROZEN_SELFTEST)/signoff.expected
 
 # The difference must fail on a layout netlist that lacks a register which
 # the patched netlist reads, and on one with the drivers of two outputs
@@ -211,8 +213,9 @@ define metal_diff_selftest_case
 	@if python3 flow/metal/netlist_diff.py --synth $(METAL_SYNTH)/netlist.v --layout $(METAL_DIFF_SELFTEST)/$(1).v \
 	  --lib $(call eco_lib_files,deseg,SS) --hold scan_en=0 --ignore 'scan_out*' --changes $(METAL_DIFF_SELFTEST)/$(1).txt \
 	  > $(METAL_DIFF_SELFTEST)/$(1).log 2>&1; then echo "the difference mapped a bad layout netlist ($(1))"; exit 1; fi
-	@grep -m1 '$(3)' $(METAL_DIFF_SELFTEST)/$(1).log || { tail -5 $(METAL_DIFF_SELFTEST)/$(1).log; \
+	@grep -m1 '$(3)' $(METAL_DIFF_SELFTEST)/$(1).log > $(METAL_DIFF_SELFTEST)/$(1).expected || { tail -5 $(METAL_DIFF_SELFTEST)/$(1).log; \
 	  echo "the difference failed for another reason ($(1))"; exit 1; }
+	@$(call expected,netlist difference ($(1))) $(METAL_DIFF_SELFTEST)/$(1).expected
 endef
 
 metal-eco-diff-selftest: $(METAL_SYNTH)/netlist.v $(METAL_DIFF)/start.sha flow/metal/netlist_diff.py
@@ -253,5 +256,6 @@ metal-eco-supply-selftest: $(METAL_DIFF)/changes.txt
 	  RULES_FILE=$(ECO_KIT)/rcx_patterns.rules MOVE_ONE_CELL=0 CUT_SUPPLY=1 \
 	  $(PNR) -log $(METAL_SUPPLY_SELFTEST)/metal.log flow/metal/metal_eco.tcl > /dev/null 2>&1; then \
 	  echo "the metal-only stage passed a cut supply shape"; exit 1; fi
-	@grep -m1 'the supply wiring differs' $(METAL_SUPPLY_SELFTEST)/metal.log \
+	@grep -m1 'the supply wiring differs' $(METAL_SUPPLY_SELFTEST)/metal.log > $(METAL_SUPPLY_SELFTEST)/metal.expected \
 	  || { tail -5 $(METAL_SUPPLY_SELFTEST)/metal.log; echo "the metal-only stage failed for another reason"; exit 1; }
+	@$(call expected,supply comparison) $(METAL_SUPPLY_SELFTEST)/metal.expected

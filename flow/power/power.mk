@@ -41,6 +41,7 @@ power-breakdown-selftest: flow/power/breakdown.py
 	  name=$${entry%%:*}; log=$(POWER_OUT)/selftest/$$name.log; \
 	  if $(call power_case,instances_$$name) > $$log 2>&1; then \
 	    cat $$log; echo "the breakdown passed a bad table ($$name)"; exit 1; fi; \
-	  grep -m1 "^BREAKDOWN FAIL: .*$${entry#*:}" $$log || { cat $$log; echo "the breakdown failed for another reason ($$name)"; exit 1; }; \
+	  grep -m1 "^BREAKDOWN FAIL: .*$${entry#*:}" $$log > $$log.expected || { cat $$log; echo "the breakdown failed for another reason ($$name)"; exit 1; }; \
+	  $(call expected,power breakdown ($$name)) $$log.expected; \
 	done
 	@echo "power breakdown selftest: 3 bad tables failed, the good one passed"
