@@ -495,3 +495,14 @@ gives its cause, fix and figures.
      - 0
      - 2,735 and 10,508 (cells)
      - `r32 partitions clocked by their decoder inputs' hold <r32_partition_clock_by_decoder_hold.rst>`_
+   * - r33
+     - all five
+     - ``make signoff`` in a clean clone of b69cd31 (exit 2, the
+       flat-timing self-test alone failed), again after its fix at 8a26d12
+     - +34.4, +25.1, +30.6, +23.7, +23.1 in func1100, as r32
+     - 0
+     - +10.4, +15.0, +10.5, +14.9, +14.9 (FF), as r32
+     - 0
+     - 0
+     - 2,735 and 10,508 (cells)
+     - `r33 make signoff from a clean clone <r33_make_signoff_from_clean_clone.rst>`_
